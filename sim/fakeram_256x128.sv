@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.sv
+// Simulation model of the fakeram_256x128 macro
+// ----------------------------------------------------------------------------
+
+// The kit's own model ORs each write into the old word, so every simulation
+// uses this one: a write replaces the word, read data follows one cycle after
+// the access, and rd_out is unknown after a cycle without a read.
+module fakeram_256x128 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [7:0]  addr_in,
+    input  logic [127:0] wd_in,
+    output logic [127:0] rd_out
+);
+
+    logic [127:0] mem [256];
+
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
