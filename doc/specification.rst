@@ -410,8 +410,9 @@ trajectory          15         pending, the frame awaits its report
 ==================  =========  ==========================================
 
 A stream that is not valid reads as having no pending slot. The first frame
-end of such a stream clears the pending bit of all its 32 slots, sets ``B``
-to 0 and makes the stream valid.
+end of such a stream writes zero to all its 32 slots in both memories, sets
+``B`` to 0 and makes the stream valid, so a slot that no frame has used since
+then reads as zero.
 
 7.2 Frame end
 -------------
