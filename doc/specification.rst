@@ -223,11 +223,14 @@ Mode  Name                   ``R[y][x]``
 For each 4x4 region the residual is ``D[y][x]`` = ``P[y][x]`` - ``R[y][x]``.
 Its transform is ``H`` = ``M D M^T`` with the 4-point Hadamard matrix
 ``M`` = [[1, 1, 1, 1], [1, 1, -1, -1], [1, -1, -1, 1], [1, -1, 1, -1]]. The
-4x4 SATD is (sum of ``|H[i][j]|`` + 1) >> 1, at most 15 bits. The 8x8 SATD
+4x4 SATD is (sum of ``|H[i][j]|`` + 1) >> 1, at most 8,160. The 8x8 SATD
 of a mode is the sum of the 4x4 SATDs of its four quarters.
 
 5.2 Lambda and mode bits
 ------------------------
+
+A QP field holds 6 bits. Every table below is indexed with the QP limited to
+51, so a QP from 52 to 63 acts as 51.
 
 The cost of a mode is its SATD plus ``lambda(QP)`` times its mode bits. The
 mode bits are 1 for the most probable mode and 4 for any other. Lambda is
@@ -284,8 +287,8 @@ flag, the best 8x8 mode and the four final quarter modes.
 --------------
 
 The frame cost is the sum of the unsaturated block costs of the frame's
-blocks. A block cost is below 2^17 + 336 and a frame holds at most 32,400
-blocks, so 32 bits always hold it.
+blocks. A block cost is at most 4 x (8,160 + 4 x 83) = 33,968 and a frame holds
+at most 32,400 blocks, so 32 bits always hold it.
 
 6 Curve fitter
 ==============
