@@ -71,7 +71,10 @@
       "+test=resets",
       "+test=errors",
       "+test=stalls",
-      "+test=row"
+      "+test=stalls +seed=2",
+      "+test=sizes +full_frame",
+      "+test=contexts",
+      "+test=fitter"
     ]
   },
   "spec": "doc/specification.rst",

@@ -140,11 +140,11 @@ module lka_block_reader (
 
     // Protocol checks
     property pop_only_when_available;
-        @(posedge clk) disable iff (rst) (fifo_pop || fifo_discard) |-> blk_avail;
+        @(posedge clk) disable iff (rst !== 1'b0) (fifo_pop || fifo_discard) |-> blk_avail;
     endproperty
 
     property pop_or_discard;
-        @(posedge clk) disable iff (rst) !(fifo_pop && fifo_discard);
+        @(posedge clk) disable iff (rst !== 1'b0) !(fifo_pop && fifo_discard);
     endproperty
 
     assert property (pop_only_when_available);

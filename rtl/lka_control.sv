@@ -420,15 +420,11 @@ module lka_control #(
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (rst_core) begin
-            fifo_pop     <= 1'b0;
-            fifo_discard <= 1'b0;
-        end else begin
-            fifo_pop     <= transfer;
-            fifo_discard <= discard;
-        end
-    end
+    // The pop leaves in the cycle of the transfer, while the link is known to
+    // be up. Registered, it could meet a clear that has just begun, and the
+    // block already handed to prediction would never be read.
+    assign fifo_pop     = transfer;
+    assign fifo_discard = discard;
 
     always_ff @(posedge clk_core) begin
         if (rst_core) begin

@@ -646,19 +646,19 @@ module lka_decide #(
     // The next block's table must not start before this block's loop has
     // taken the current one, and prediction must keep the queues in bounds.
     property table_taken_in_time;
-        @(posedge clk) disable iff (rst) table_go |-> !table_valid && !table_busy;
+        @(posedge clk) disable iff (rst !== 1'b0) table_go |-> !table_valid && !table_busy;
     endproperty
 
     property record_room;
-        @(posedge clk) disable iff (rst) final_valid |-> (32'(queue_count) < RECORDS) || queue_pop;
+        @(posedge clk) disable iff (rst !== 1'b0) final_valid |-> (32'(queue_count) < RECORDS) || queue_pop;
     endproperty
 
     property descriptor_room;
-        @(posedge clk) disable iff (rst) desc_valid |-> (32'(desc_count) < DESCRIPTORS) || desc_pop;
+        @(posedge clk) disable iff (rst !== 1'b0) desc_valid |-> (32'(desc_count) < DESCRIPTORS) || desc_pop;
     endproperty
 
     property descriptor_present;
-        @(posedge clk) disable iff (rst) table_go |-> (desc_count != 3'd0);
+        @(posedge clk) disable iff (rst !== 1'b0) table_go |-> (desc_count != 3'd0);
     endproperty
 
     assert property (table_taken_in_time);

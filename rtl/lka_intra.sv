@@ -669,23 +669,23 @@ module lka_intra #(
     // ------------------------------------------------------------------------
 
     property rows_expected;
-        @(posedge clk) disable iff (rst) row_valid |-> (taken_count != 2'd0);
+        @(posedge clk) disable iff (rst !== 1'b0) row_valid |-> (taken_count != 2'd0);
     endproperty
 
     property decision_has_above;
-        @(posedge clk) disable iff (rst) mode_valid |-> (modes_state == MODES_READY);
+        @(posedge clk) disable iff (rst !== 1'b0) mode_valid |-> (modes_state == MODES_READY);
     endproperty
 
     property modes_queue_room;
-        @(posedge clk) disable iff (rst) load |-> (32'(queue_count) < QUEUE) || queue_pop;
+        @(posedge clk) disable iff (rst !== 1'b0) load |-> (32'(queue_count) < QUEUE) || queue_pop;
     endproperty
 
     property one_build_pending;
-        @(posedge clk) disable iff (rst) row_last |-> !build_pending;
+        @(posedge clk) disable iff (rst !== 1'b0) row_last |-> !build_pending;
     endproperty
 
     property block_done_expected;
-        @(posedge clk) disable iff (rst) blk_done |-> (outstanding != '0);
+        @(posedge clk) disable iff (rst !== 1'b0) blk_done |-> (outstanding != '0);
     endproperty
 
     assert property (rows_expected);

@@ -280,7 +280,7 @@ module lka_output (
 
     // Protocol checks
     property abort_into_empty_register;
-        @(posedge clk_fab) disable iff (rst_fab) abort_start |-> (!m_axis_tvalid && !in_record);
+        @(posedge clk_fab) disable iff (rst_fab !== 1'b0) abort_start |-> (!m_axis_tvalid && !in_record);
     endproperty
 
     assert property (abort_into_empty_register);

@@ -254,7 +254,7 @@ module lka_parser (
 
     // Protocol checks
     property block_slot_free;
-        @(posedge clk) disable iff (rst) accept |-> (blocks_used < 5'd16);
+        @(posedge clk) disable iff (rst !== 1'b0) accept |-> (blocks_used < 5'd16);
     endproperty
 
     assert property (block_slot_free);

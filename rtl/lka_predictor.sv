@@ -788,7 +788,7 @@ module lka_predictor (
     // ------------------------------------------------------------------------
 
     // Every fullness finds its word, and nothing but a walk evaluates lines
-    assert property (@(posedge clk) disable iff (rst) fill_pending |-> fill_found);
-    assert property (@(posedge clk) disable iff (rst) eval_valid |-> state == ST_WALK);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) fill_pending |-> fill_found);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) eval_valid |-> state == ST_WALK);
 
 endmodule

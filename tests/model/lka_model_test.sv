@@ -1,0 +1,267 @@
+// ----------------------------------------------------------------------------
+// lka_model_test.sv
+// Hand-worked cases for the reference model
+// ----------------------------------------------------------------------------
+
+module lka_model_test;
+
+    import lka_model_pkg::*;
+
+    int passed = 0;
+    int failed = 0;
+    lka_model model;
+
+    task automatic check(input string name, input longint got, input longint expected);
+        if (got === expected) begin
+            passed++;
+        end else begin
+            failed++;
+            $error("%s: got %0d (0x%0h), expected %0d (0x%0h)", name, got, got, expected, expected);
+        end
+    endtask
+
+    // Pops one expected record of the model and checks its words
+    task automatic check_record(input string name, input int kind,
+                                input logic [31:0] w0, input logic [31:0] w1 = 0,
+                                input logic [31:0] w2 = 0, input logic [31:0] w3 = 0);
+        lka_expect record;
+        logic [31:0] want [4];
+
+        record = null;
+        if (kind == REC_BLOCK && model.block_q.size() > 0) record = model.block_q.pop_front();
+        if (kind == REC_FRAME && model.frame_q.size() > 0) record = model.frame_q.pop_front();
+        if (kind == REC_READ && model.read_q.size() > 0) record = model.read_q.pop_front();
+        if (record == null) begin
+            failed++;
+            $error("%s: no record", name);
+            return;
+        end
+        want = '{w0, w1, w2, w3};
+        for (int i = 0; i < record.beats; i++) begin
+            check($sformatf("%s beat %0d", name, i), record.word[i] & record.mask[i], want[i]);
+        end
+    endtask
+
+    function automatic lka_packet flat_block(input int value);
+        int pixels [8][8];
+
+        for (int y = 0; y < 8; y++) begin
+            for (int x = 0; x < 8; x++) pixels[y][x] = value;
+        end
+        return lka_pixels(pixels);
+    endfunction
+
+    initial begin
+        int diff [4][4];
+        lka_edge_t edges;
+        lka_line_t line;
+        lka_packet packet;
+
+        // --------------------------------------------------------------------
+        // 4x4 Hadamard SATD
+        // --------------------------------------------------------------------
+
+        // single impulse of 10: every coefficient is 10
+        diff = '{'{10, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}};
+        check("satd impulse", lka_satd4(diff), 80);
+
+        // ramp 1 to 16: |H| sums to 136 + 16 + 8 + 64 + 32 = 256
+        diff = '{'{1, 2, 3, 4}, '{5, 6, 7, 8}, '{9, 10, 11, 12}, '{13, 14, 15, 16}};
+        check("satd ramp", lka_satd4(diff), 128);
+
+        // vertical stripes: one coefficient of 16
+        diff = '{'{1, -1, 1, -1}, '{1, -1, 1, -1}, '{1, -1, 1, -1}, '{1, -1, 1, -1}};
+        check("satd stripes", lka_satd4(diff), 8);
+
+        // --------------------------------------------------------------------
+        // 4x4 modes on a fixed neighbor set
+        // --------------------------------------------------------------------
+
+        edges.above = '{10, 20, 30, 40, 50, 60, 70, 80, 0, 0, 0, 0, 0, 0, 0, 0};
+        edges.left = '{15, 25, 35, 45, 0, 0, 0, 0};
+        edges.corner = 5;
+        check("planar (0,0)", lka_predict(edges, 4, 0, 0, 0), 21);
+        check("planar (3,3)", lka_predict(edges, 4, 0, 3, 3), 48);
+        check("dc", lka_predict(edges, 4, 1, 2, 1), 28);
+        check("horizontal (0,2)", lka_predict(edges, 4, 2, 0, 2), 35);
+        check("vertical (2,0)", lka_predict(edges, 4, 3, 2, 0), 30);
+        check("down-left (0,0)", lka_predict(edges, 4, 4, 0, 0), 20);
+        check("down-left (3,3)", lka_predict(edges, 4, 4, 3, 3), 78);
+        check("down-right (0,0)", lka_predict(edges, 4, 5, 0, 0), 9);
+        check("diagonal up (3,3)", lka_predict(edges, 4, 6, 3, 3), 45);
+        check("vertical right (0,0)", lka_predict(edges, 4, 7, 0, 0), 8);
+        check("vertical right (0,3)", lka_predict(edges, 4, 7, 0, 3), 10);
+
+        // --------------------------------------------------------------------
+        // Refit and line evaluation
+        // --------------------------------------------------------------------
+
+        // (100, 200) and (200, 300) lie on y = x + 100
+        line = lka_refit(2, 300, 500, 50000, 80000, 256, 256, 26);
+        check("refit slope", line.slope, 256);
+        check("refit intercept", line.intercept, 100);
+
+        // first report: 256 x 200 / 100
+        line = lka_refit(1, 100, 200, 10000, 20000, 256, 256, 26);
+        check("one pair slope", line.slope, 512);
+        check("one pair intercept", line.intercept, 0);
+
+        // two equal costs: D = 0, slope floor(256 x 420 / 200)
+        line = lka_refit(2, 200, 420, 20000, 42000, 256, 256, 26);
+        check("equal costs slope", line.slope, 537);
+
+        // zero costs take DEFAULT_SLOPE
+        line = lka_refit(1, 0, 50, 0, 0, 256, 300, 26);
+        check("zero cost slope", line.slope, 300);
+
+        // D = 10000 below DENOM_MIN falls back to floor(256 x 500 / 300)
+        line = lka_refit(2, 300, 500, 50000, 80000, 10001, 256, 26);
+        check("small denominator slope", line.slope, 426);
+
+        // (100, 300), (200, 100), (300, 150): slope -192, intercept 333.3
+        line = lka_refit(3, 600, 550, 140000, 95000, 256, 256, 26);
+        check("negative slope", line.slope, -192);
+        check("negative slope intercept", line.intercept, 333);
+
+        // -192 x 150 / 256 = -112.5 floors to -113
+        check("yhat floor", lka_yhat(line, 150), 220);
+        check("size", lka_size(line, 150, 10), 174);
+
+        // (100, 50), (200, 251): intercept -150.67 truncates to -150
+        line = lka_refit(2, 300, 301, 50000, 55200, 256, 256, 26);
+        check("truncated slope", line.slope, 514);
+        check("truncated intercept", line.intercept, -150);
+        check("yhat clamps at zero", lka_yhat(line, 10), 0);
+
+        // (0, 0) and (1, 65535) with DENOM_MIN 1: slope clamps to 2^23 - 1
+        line = lka_refit(2, 1, 65535, 1, 65535, 1, 256, 26);
+        check("clamped slope", line.slope, 8388607);
+        check("clamped slope intercept", line.intercept, 16383);
+
+        // step-scaled bits per block
+        check("norm bits", lka_norm_bits(8000, 26, 10), 10100);
+        check("norm bits saturates", lka_norm_bits(100000, 26, 10), 65535);
+
+        // --------------------------------------------------------------------
+        // Flat blocks through the engine model
+        // --------------------------------------------------------------------
+
+        model = new();
+
+        // a 2x1 frame of flat 100 at QP 26 (lambda 5)
+        model.packet(lka_single(lka_cmd_frame(3, 0, 1, 26, 2, 1), 2'd1));
+        model.packet(flat_block(100));
+        model.packet(flat_block(100));
+
+        // block 0 sees 128 in quarter 0 only, and splits at 229 + 3 x 5 = 244
+        check_record("flat block 0", REC_BLOCK, 32'h00F4_9249);
+
+        // block 1 predicts exactly from its left neighbor: cost 5, no split
+        check_record("flat block 1", REC_BLOCK, 32'h0005_1249);
+
+        // default line at x = 124: size 124 x 2 x 324 >> 12 = 19
+        check_record("flat frame 0", REC_FRAME, 32'h2300_0000, 249, 19, 0);
+
+        // --------------------------------------------------------------------
+        // Trajectory, report and drain on stream 3
+        // --------------------------------------------------------------------
+
+        // slope 256.0: yhat 31744, size 5022, 4 units a frame
+        model.packet(lka_single(lka_cmd_write(REG_DEFAULT_SLOPE, 32'h0001_0000), 2'd1));
+        model.packet(lka_single(lka_cmd_frame(3, 1, 1, 26, 2, 1), 2'd1));
+        model.packet(flat_block(100));
+        model.packet(flat_block(100));
+        void'(model.block_q.pop_front());
+        void'(model.block_q.pop_front());
+        check_record("frame 1", REC_FRAME, 32'h2300_0001, 249, 5022, 32'h0008_0008);
+
+        // report on frame 0: y = 4096 x 202 / 32 = 25856, slope 53380, B = 4
+        model.packet(lka_single(lka_report(3, 0, 26, 4096), 2'd2));
+        model.packet(lka_single(lka_cmd_window(3, 1), 2'd1));
+        model.packet(lka_single(lka_cmd_window(3, 0), 2'd1));
+        check_record("slot 1", REC_READ, 32'h5000_0301, 32'hA007_007C);
+        check_record("slot 0", REC_READ, 32'h5000_0300, 32'h2004_007C);
+
+        // frame 2: fitted size 4090 gives 3 units over B = 4
+        model.packet(lka_single(lka_cmd_frame(3, 2, 1, 26, 2, 1), 2'd1));
+        model.packet(flat_block(100));
+        model.packet(flat_block(100));
+        void'(model.block_q.pop_front());
+        void'(model.block_q.pop_front());
+        check_record("frame 2", REC_FRAME, 32'h2300_0002, 249, 4090, 32'h000A_000A);
+
+        // a drain of 2 a frame
+        model.packet(lka_single(lka_cmd_write(REG_DRAIN + 3, 32'hFFFF_E002), 2'd1));
+        model.packet(lka_single(lka_cmd_frame(3, 3, 1, 26, 2, 1), 2'd1));
+        model.packet(flat_block(100));
+        model.packet(flat_block(100));
+        void'(model.block_q.pop_front());
+        void'(model.block_q.pop_front());
+        check_record("frame 3", REC_FRAME, 32'h2300_0003, 249, 4090, 32'h0007_0007);
+
+        // a report ahead of the newest frame and a second report are late
+        model.packet(lka_single(lka_report(3, 40, 26, 4096), 2'd2));
+        model.packet(lka_single(lka_report(3, 0, 26, 4096), 2'd2));
+        model.packet(lka_single(lka_cmd_read(REG_LATE_REPORTS), 2'd1));
+        check_record("late reports", REC_READ, 32'h2000_0006, 2);
+
+        // --------------------------------------------------------------------
+        // Registers, counters and errors
+        // --------------------------------------------------------------------
+
+        model.packet(lka_single(lka_cmd_read(REG_ID), 2'd1));
+        check_record("ID", REC_READ, 32'h2000_0000, 32'h4C4B_4101);
+        model.packet(lka_single(lka_cmd_read(REG_DRAIN + 3), 2'd1));
+        check_record("DRAIN[3]", REC_READ, 32'h2000_0023, 32'h0000_0002);
+        model.packet(lka_single(lka_cmd_read(8'h08), 2'd1));
+        check_record("unlisted", REC_READ, 32'h2000_0008, 0);
+
+        // orphan, zero width, unknown command, class 3, short block, class change
+        model.packet(flat_block(7));
+        model.packet(lka_single(lka_cmd_frame(4, 0, 0, 30, 0, 5), 2'd1));
+        model.packet(lka_single(64'hF000_0000_0000_0000, 2'd1));
+        model.packet(lka_single(64'h0, 2'd3));
+        packet = flat_block(9);
+        packet.data = packet.data[0:4];
+        packet.user = packet.user[0:4];
+        packet.last = '{0, 0, 0, 0, 1};
+        model.packet(packet);
+        packet = flat_block(9);
+        packet.user[3] = 2'd2;
+        model.packet(packet);
+        model.packet(lka_single(lka_cmd_read(REG_DROPPED), 2'd1));
+        model.packet(lka_single(lka_cmd_read(REG_ORPHAN_BLOCKS), 2'd1));
+        model.packet(lka_single(lka_cmd_read(REG_STATUS), 2'd1));
+        check_record("DROPPED", REC_READ, 32'h2000_0003, 5);
+        check_record("ORPHAN_BLOCKS", REC_READ, 32'h2000_0004, 1);
+        check_record("STATUS idle", REC_READ, 32'h2000_0001, 32'h0000_0400);
+        check("no stray block record", model.block_q.size(), 0);
+
+        // --------------------------------------------------------------------
+        // BIST
+        // --------------------------------------------------------------------
+
+        // rejected inside an open frame, which then goes on
+        model.packet(lka_single(lka_cmd_frame(5, 0, 0, 20, 1, 1), 2'd1));
+        model.packet(lka_single(lka_cmd_bist(10'h3FF), 2'd1));
+        model.packet(lka_single(lka_cmd_read(REG_BIST_STATUS), 2'd1));
+        check_record("BIST rejected", REC_READ, 32'h2000_0002, 32'h0000_4000);
+        model.packet(flat_block(128));
+
+        // a march clears the predictor, so stream 3 reads zero
+        model.packet(lka_single(lka_cmd_bist(10'h3FF), 2'd1));
+        model.packet(lka_single(lka_cmd_read(REG_BIST_STATUS), 2'd1));
+        model.packet(lka_single(lka_cmd_window(3, 1), 2'd1));
+        check_record("BIST passed", REC_READ, 32'h2000_0002, 32'h0000_3000);
+        check_record("slot after BIST", REC_READ, 32'h5000_0301, 0);
+
+        if (failed == 0) begin
+            $display("%0d passed, %0d failed", passed, failed);
+        end else begin
+            $display("%0d passed, %0d failed", passed, failed);
+            $error("model tests failed");
+        end
+        $finish;
+    end
+
+endmodule
