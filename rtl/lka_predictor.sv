@@ -482,11 +482,14 @@ module lka_predictor (
             consume_window = '0;
         end
 
+        // Slot of the new frame, selected by a constant index in each pass
         consume_retire = 1'b0;
-        if (held_last && walk_insert) begin
-            consume_retire = consume_traj[16*walk_end_position+15];
-            consume_traj[16*walk_end_position+13 +: 3] = {1'b1, entry_type};
-            consume_window[16*walk_end_position +: 16] = insert_x;
+        for (int p = 0; p < 4; p++) begin
+            if (held_last && walk_insert && (walk_end_position == 2'(p))) begin
+                consume_retire              = consume_traj[16*p+15];
+                consume_traj[16*p+13 +: 3]  = {1'b1, entry_type};
+                consume_window[16*p +: 16]  = insert_x;
+            end
         end
 
         for (int p = 0; p < 4; p++) begin
@@ -597,9 +600,13 @@ module lka_predictor (
 
             // Take a fetched word into the queue
             if (consume_now && consume_dirty) begin
-                queue_traj[queue_tail] <= consume_traj;
-                queue_word[queue_tail] <= held_word;
-                queue_fill[queue_tail] <= consume_mask;
+                for (int e = 0; e < 4; e++) begin
+                    if (queue_tail == 2'(e)) begin
+                        queue_traj[e] <= consume_traj;
+                        queue_word[e] <= held_word;
+                        queue_fill[e] <= consume_mask;
+                    end
+                end
                 offer_mask             <= consume_mask;
                 offer_window           <= consume_window;
                 offer_entry            <= queue_tail;
@@ -618,9 +625,17 @@ module lka_predictor (
             end
 
             // Fill a fullness into its word
+            // Each queue word and slot is written by a constant index, so
+            // this write and the queue's new word never share a port
             if (fill_pending && fill_found) begin
-                queue_traj[fill_entry][16*fill_position +: 13] <= fullness;
-                queue_fill[fill_entry][fill_position]          <= 1'b0;
+                for (int e = 0; e < 4; e++) begin
+                    for (int p = 0; p < 4; p++) begin
+                        if ((fill_entry == 2'(e)) && (fill_position == 2'(p))) begin
+                            queue_traj[e][16*p +: 13] <= fullness;
+                            queue_fill[e][p]          <= 1'b0;
+                        end
+                    end
+                end
             end
 
             // Write back the oldest word
@@ -687,8 +702,12 @@ module lka_predictor (
             traj_addr   <= {entry_stream, slot_word};
             window_addr <= {entry_stream, slot_word};
         end else if (state == ST_SLOT) begin
-            traj_wdata                        <= traj_rdata;
-            traj_wdata[16*slot_position + 15] <= 1'b0;
+            traj_wdata <= traj_rdata;
+            for (int p = 0; p < 4; p++) begin
+                if (slot_position == 2'(p)) begin
+                    traj_wdata[16*p+15] <= 1'b0;
+                end
+            end
         end else if (writeback_now) begin
             traj_addr  <= {entry_stream, queue_word[queue_head]};
             traj_wdata <= queue_traj[queue_head];
