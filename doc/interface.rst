@@ -137,6 +137,10 @@ Beat   Bits     Field
 An aborted frame record has zero in beats 2 and 3. All bits not listed are
 zero.
 
+The output holds up to 8 beats of whole records on the fabric side. While
+``m_axis_tready`` is low, records go on filling it, and once it rises the
+beats held leave on consecutive ``clk_fab`` cycles.
+
 Read record, class 2, two beats:
 
 =====  =======  ================================================

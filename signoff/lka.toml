@@ -6,6 +6,131 @@
 include = "signoff/lka.limits.toml"
 design  = "design.json"
 
+[files]
+synth = "build/synth/lka_top.v"
+def   = "build/orfs/results/asap7/lka/base/6_final.def"
+gds   = "build/orfs/results/asap7/lka/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lka_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/lka_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lka_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input.u_parser.block_gray", "u_input.u_reader.release_gray", "u_input.u_reader.busy",
+          "u_input.release_toggle",
+          "u_input.u_cmd_fifo.commit_gray", "u_input.u_cmd_fifo.read_gray",
+          "u_output.u_record_fifo.commit_gray", "u_output.u_record_fifo.read_gray",
+          "u_reset_link.u_core_side.request", "u_reset_link.u_core_side.acknowledge",
+          "u_reset_link.u_fab_side.request", "u_reset_link.u_fab_side.acknowledge",
+          "u_bist.request", "u_bist.request_select", "u_bist.request_addr", "u_bist.request_data",
+          "u_bist.acknowledge"]
+reason = "Gray pointers of the block FIFO and the two flop FIFOs, the reset handshake and the BIST request and acknowledge, each bit through an lka_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input.u_cmd_fifo.mem_q", "u_output.u_record_fifo.mem_q"]
+reason = "flop FIFO words, read only at addresses that the synchronized Gray commit pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fab_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous reset pins, each through its own lka_reset_sync"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { test_scan_en = 0, test_mode = 0 }
+ports  = ["test_scan_in*", "test_scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the test enable of the inferred clock gates are added after synthesis; the RTL ties each chain's tail low"
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# Five points along each bump's own M9 strap, under its 16 um pad, as
+# flow/power_sources.tcl prints them from the bump list of flow/bumps.tcl
+[power]
+sources.VDD = [
+    ["M9", 22.6, 18.6],
+    ["M9", 22.6, 21.8],
+    ["M9", 22.6, 25.0],
+    ["M9", 22.6, 28.2],
+    ["M9", 22.6, 31.4],
+    ["M9", 22.6, 118.6],
+    ["M9", 22.6, 121.8],
+    ["M9", 22.6, 125.0],
+    ["M9", 22.6, 128.2],
+    ["M9", 22.6, 131.4],
+    ["M9", 72.6, 68.6],
+    ["M9", 72.6, 71.8],
+    ["M9", 72.6, 75.0],
+    ["M9", 72.6, 78.2],
+    ["M9", 72.6, 81.4],
+    ["M9", 122.6, 18.6],
+    ["M9", 122.6, 21.8],
+    ["M9", 122.6, 25.0],
+    ["M9", 122.6, 28.2],
+    ["M9", 122.6, 31.4],
+    ["M9", 122.6, 118.6],
+    ["M9", 122.6, 121.8],
+    ["M9", 122.6, 125.0],
+    ["M9", 122.6, 128.2],
+    ["M9", 122.6, 131.4],
+    ["M9", 172.6, 68.6],
+    ["M9", 172.6, 71.8],
+    ["M9", 172.6, 75.0],
+    ["M9", 172.6, 78.2],
+    ["M9", 172.6, 81.4],
+]
+sources.VSS = [
+    ["M9", 27.4, 68.6],
+    ["M9", 27.4, 71.8],
+    ["M9", 27.4, 75.0],
+    ["M9", 27.4, 78.2],
+    ["M9", 27.4, 81.4],
+    ["M9", 77.4, 18.6],
+    ["M9", 77.4, 21.8],
+    ["M9", 77.4, 25.0],
+    ["M9", 77.4, 28.2],
+    ["M9", 77.4, 31.4],
+    ["M9", 77.4, 118.6],
+    ["M9", 77.4, 121.8],
+    ["M9", 77.4, 125.0],
+    ["M9", 77.4, 128.2],
+    ["M9", 77.4, 131.4],
+    ["M9", 127.4, 68.6],
+    ["M9", 127.4, 71.8],
+    ["M9", 127.4, 75.0],
+    ["M9", 127.4, 78.2],
+    ["M9", 127.4, 81.4],
+    ["M9", 177.4, 118.6],
+    ["M9", 177.4, 121.8],
+    ["M9", 177.4, 125.0],
+    ["M9", 177.4, 128.2],
+    ["M9", 177.4, 131.4],
+]
+
 # ----------------------------------------------------------------------------
 # Macros and their simulation models
 # ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 // Unit testbench of lka_predictor and lka_fitter
 // ----------------------------------------------------------------------------
 
-module tb;
+module backend_tb;
 
     // ------------------------------------------------------------------------
     // Clock, reset and the back end's root gates

@@ -3,7 +3,7 @@
 // Random checks of the fitter multiply-add and divider
 // ----------------------------------------------------------------------------
 
-module tb;
+module fitter_arith_tb;
 
     logic        clk;
     logic        rst;

@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, layout and checks of the lka block
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+THREADS ?= 8
+BUILD   := build
+DESIGN  ?= design.json
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+
+RESULTS := $(BUILD)/orfs/results/asap7/lka/base
+PLACED  := $(BUILD)/place
+STAMPS  := $(BUILD)/stamps
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs \
+       NUM_CORES=$(THREADS) LKA_SYNTH_DIR=$(CURDIR)/$(BUILD)/synth $(FLOW_TOOLS)
+
+SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Stages run again only when the content of their inputs changes
+# ----------------------------------------------------------------------------
+
+# $(call when_changed,STAGE,INPUT FILES): runs do-STAGE unless the hash of
+# the inputs equals the one stored by its last good run
+define when_changed
+	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	stamp=$(STAMPS)/$(1); \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	    echo "$(1): inputs unchanged, kept"; \
+	else \
+	    rm -f $$stamp && $(MAKE) --no-print-directory do-$(1) && \
+	    mkdir -p $(STAMPS) && echo "$$sum" > $$stamp; \
+	fi
+endef
+
+.PHONY: all ci unit synth floorplan place cts route finish equivalence early check-floorplan \
+        check-floorplan-fails report-place picture power-sources clean \
+        do-synth do-floorplan do-place do-cts do-route do-finish do-equivalence
+
+all: place
+
+ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails
+
+# ----------------------------------------------------------------------------
+# Unit benches and the model's own tests
+# ----------------------------------------------------------------------------
+
+UNIT_BENCHES = compute backend fitter_arith crossing control bist
+
+unit:
+	@mkdir -p $(BUILD)/unit
+	@for bench in $(UNIT_BENCHES); do \
+	    if $(SIMULATE) -f tests/unit/$$bench.f --top $${bench}_tb > $(BUILD)/unit/$$bench.log 2>&1 \
+	            && grep -q '^UNIT PASS' $(BUILD)/unit/$$bench.log; then \
+	        echo "$$bench: pass"; \
+	    else \
+	        echo "$$bench: FAIL, see $(BUILD)/unit/$$bench.log"; exit 1; \
+	    fi; \
+	done
+	@$(SIMULATE) model/lka_model_pkg.sv tests/model/lka_model_test.sv --top lka_model_test \
+	    > $(BUILD)/unit/model.log 2>&1 || { tail -5 $(BUILD)/unit/model.log; exit 1; }
+	@grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/unit/model.log
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth:
+	$(call when_changed,synth,$(DESIGN) $(RTL_FILES) $(SYNTHESIS_INPUTS) $(SDC_FILES))
+
+do-synth:
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) $(BUILD)/synth constraints/lka_flow.sdc $(THREADS) $(RTL_FILES) \
+	    > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/synth/cells_by_unit.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan: netlist into the flow, die, keep-out, macros, pins, scan flops
+# and the power grid
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan_plan.tcl flow/floorplan_size.tcl \
+                   flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl flow/layer_rc.tcl
+
+floorplan: synth
+	$(call when_changed,floorplan,$(FLOORPLAN_INPUTS))
+
+do-floorplan:
+	rm -rf $(BUILD)/orfs && mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/lka_top.v $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/lka_flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+# ----------------------------------------------------------------------------
+# Placement: global placement, scan stitching, pins, timing-driven global
+# placement, repair and detailed placement
+# ----------------------------------------------------------------------------
+
+PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/write_placed.tcl
+
+place: floorplan
+	$(call when_changed,place,$(PLACE_INPUTS))
+
+do-place:
+	$(FLOW) do-place
+	mkdir -p $(PLACED)
+	LKA_ODB=$(RESULTS)/3_place.odb LKA_OUT=$(PLACED) $(LAYOUT_SHELL) flow/write_placed.tcl > $(PLACED)/write_placed.log 2>&1
+
+report-place: place
+	LKA_ODB=$(RESULTS)/3_place.odb LKA_SDC=constraints/lka_func.sdc \
+	    $(LAYOUT_SHELL) flow/report_timing.tcl > $(PLACED)/timing_func.log 2>&1
+	@sed -n '/^Slack at SS/,/^Startpoint/p' $(PLACED)/timing_func.log
+	@grep -E 'Design area|GRT-9011|GRT-9010|GRT-0018' $(PLACED)/timing_func.log
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and the final views
+# ----------------------------------------------------------------------------
+
+cts: place
+	$(call when_changed,cts,$(STAMPS)/place flow/cts_repair.tcl)
+
+do-cts:
+	$(FLOW) do-cts
+
+route: cts
+	$(call when_changed,route,$(STAMPS)/cts)
+
+do-route:
+	$(FLOW) do-route
+
+finish: route
+	$(call when_changed,finish,$(STAMPS)/route)
+
+do-finish:
+	$(FLOW) do-finish do-gds
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The placed netlist against the RTL, with test_scan_en and test_mode at 0
+equivalence: place
+	$(call when_changed,equivalence,$(STAMPS)/place $(DESIGN) $(RTL_FILES) $(EQUIVALENCE_INPUTS))
+
+do-equivalence:
+	$(EQUIVALENCE) $(BUILD)/equivalence $(PLACED)/lka_top.v $(BUILD)/synth/stages $(THREADS) $(RTL_FILES) \
+	    > $(BUILD)/equivalence.log 2>&1; status=$$?; tail -1 $(BUILD)/equivalence.log; exit $$status
+
+# Constraints and taps in every mode, on the placed layout
+early: place
+	signoff run signoff/lka.toml -j $(THREADS) --early $(PLACED)/lka_top.def
+
+# The placed design and the flow's settings against the floorplan and scan
+# targets
+check-floorplan: place
+	LKA_DEF=$(PLACED)/lka_top.def $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+
+# The same check must fail on a layout that misses its targets, by its own
+# verdict and not because it could not run
+check-floorplan-fails:
+	@if LKA_DEF=tests/cases/floorplan_bad.def $(LAYOUT_SHELL) scripts/check_floorplan.tcl \
+	        > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; \
+	elif grep '^check_floorplan: [0-9]* misses' $(BUILD)/check_floorplan_bad.log; then \
+	    echo "check_floorplan failed on the bad floorplan, as it must"; \
+	else \
+	    tail -5 $(BUILD)/check_floorplan_bad.log; echo "check_floorplan did not run"; exit 1; \
+	fi
+
+# Picture of the placed layout
+picture: place
+	LKA_DEF=$(PLACED)/lka_top.def LKA_PICTURE=$(CURDIR)/$(PLACED)/lka_top.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl > $(PLACED)/picture.log 2>&1
+
+# Feed points for sign-off, from the bumps of the placed die
+power-sources: place
+	@tclsh flow/power_sources.tcl $(PLACED)/lka_top.def
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/place $(BUILD)/equivalence $(STAMPS)

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# floorplan_size.tcl
+# Die and core from utilization and aspect ratio
+# ----------------------------------------------------------------------------
+
+# The core holds the synthesized cells, counted as scan flops, and the
+# macros at 53% utilization, plus the keep-out, as a 1.3:1 rectangle.
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+
+# The floorplan stage repairs timing before any later stage has barred cells
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Area to place
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_} $name -> size]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_R]
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Core and die
+# ----------------------------------------------------------------------------
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+
+set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
+set core_area   [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core}]
+set core_width  [expr {$site_width * ceil(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set core_height [expr {$row_height * ceil($core_width / $aspect_ratio / $row_height)}]
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $core_margin $core_margin \
+    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, keep-out %.1f um2 of the core" \
+    $cell_area $macro_area $keepout_in_core]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
+    $core_width $core_height $die_width $die_height]

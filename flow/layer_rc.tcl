@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# layer_rc.tcl
+# Wire parasitics with the M8 and M9 supply layers
+# ----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the grid's drop
+# analysis. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
