@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Commands of the synthesis, layout and equivalence tools
+# ----------------------------------------------------------------------------
+
+# Synthesis: tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES..
+SYNTHESIZE       = gatesyn tools/synth.tcl
+SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
+
+# OpenROAD scripts outside the flow, such as the view writers and checks
+LAYOUT_SHELL = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# The layout tool takes the place of openroad in every step of the flow
+FLOW_TOOLS = OPENROAD_EXE=/usr/local/bin/laypnr
+
+# Equivalence: tools/eqcheck.sh WORK_DIR NETLIST STAGES THREADS RTL_FILES..
+# The script ends with the checker's verdict and passes only on exit code 0.
+EQUIVALENCE        = tools/eqcheck.sh
+EQUIVALENCE_INPUTS = tools/eqcheck.sh tools/eqcheck_job.yaml tools/tools.mk
+
+# Simulation: $(SIMULATE) -f FILES.f --top TOP; exits non-zero on a failed
+# check or assertion
+SIMULATE = poppy sim --threads 2
