@@ -615,9 +615,6 @@ package lka_model_pkg;
         int          slot_type [32][32];
         int          slot_full [32][32];
         int          slot_x [32][32];
-        bit          slot_x_known [32][32];
-        bit          slot_type_known [32][32];
-        bit          slot_full_known [32][32];
 
         // Fitter state
         bit          key_valid [128];
@@ -626,6 +623,17 @@ package lka_model_pkg;
         int          pair_x [128][16];
         int          pair_y [128][16];
         lka_line_t   key_line [128];
+
+        // History wrap coverage of the keys that the bench watches, with
+        // every pair reported and the line that each other choice of the
+        // dropped pair would have given
+        bit          wrap_watch [128];
+        bit          wrap_dropped [128];
+        int          wrap_x [128][$];
+        int          wrap_y [128][$];
+        lka_line_t   wrap_lines [128][16];
+        int          wrap_frames;
+        string       wrap_blind [$];
 
         // Last frame start passed by the parser, kept over a core reset
         bit          parser_start_valid;
@@ -643,14 +651,16 @@ package lka_model_pkg;
             this.lanes = lanes;
             frame_serial = 0;
             parser_start_valid = 0;
+            wrap_frames = 0;
+            for (int k = 0; k < 128; k++) begin
+                wrap_watch[k] = 0;
+                wrap_dropped[k] = 0;
+            end
             for (int i = 0; i < 32 * 32; i++) begin
                 slot_pending[i / 32][i % 32] = 0;
                 slot_type[i / 32][i % 32] = 0;
                 slot_full[i / 32][i % 32] = 0;
                 slot_x[i / 32][i % 32] = 0;
-                slot_x_known[i / 32][i % 32] = 0;
-                slot_type_known[i / 32][i % 32] = 0;
-                slot_full_known[i / 32][i % 32] = 0;
             end
             core_reset();
         endfunction
@@ -674,7 +684,10 @@ package lka_model_pkg;
             end
             frame_open = 0;
             for (int s = 0; s < 32; s++) stream_valid[s] = 0;
-            for (int k = 0; k < 128; k++) key_valid[k] = 0;
+            for (int k = 0; k < 128; k++) begin
+                key_valid[k] = 0;
+                wrap_dropped[k] = 0;
+            end
         endfunction
 
         // Whether a dropped or cut packet is counted is not fixed at a reset
@@ -958,7 +971,6 @@ package lka_model_pkg;
                                     stream_blocks[s]);
                     full = int'(lka_clamp(full + size / 1024 - int'(drain[s]), 0, 8191));
                     slot_full[s][k] = full;
-                    slot_full_known[s][k] = 1;
                     if (full > peak) peak = full;
                     if (k == newest) begin
                         size_newest = size;
@@ -980,12 +992,13 @@ package lka_model_pkg;
 
             s = frame_stream;
             blocks = frame_width * frame_height;
+            // first frame end of the stream
             if (!stream_valid[s]) begin
                 for (int i = 0; i < 32; i++) begin
                     slot_pending[s][i] = 0;
-                    slot_x_known[s][i] = 0;
-                    slot_type_known[s][i] = 0;
-                    slot_full_known[s][i] = 0;
+                    slot_type[s][i] = 0;
+                    slot_full[s][i] = 0;
+                    slot_x[s][i] = 0;
                 end
                 stream_base[s] = 0;
                 stream_valid[s] = 1;
@@ -999,9 +1012,8 @@ package lka_model_pkg;
             slot_pending[s][k] = 1;
             slot_type[s][k] = frame_type;
             slot_x[s][k] = int'(x);
-            slot_x_known[s][k] = 1;
-            slot_type_known[s][k] = 1;
             trajectory(s, size, full, peak);
+            wrap_frame(4 * s + frame_type, x, blocks, size);
 
             record = new(REC_FRAME, $sformatf("frame %0d of stream %0d", frame_number, s));
             record.word[0] = {1'b0, frame_type[1:0], s[4:0], 8'h0, frame_number[15:0]};
@@ -1042,8 +1054,6 @@ package lka_model_pkg;
             if (stream_valid[s]) begin
                 record.word[1] = {slot_pending[s][k], slot_type[s][k][1:0],
                                   slot_full[s][k][12:0], slot_x[s][k][15:0]};
-                record.mask[1] = {1'b1, {2{slot_type_known[s][k]}},
-                                  {13{slot_full_known[s][k]}}, {16{slot_x_known[s][k]}}};
             end
             read_q.push_back(record);
         endfunction
@@ -1052,41 +1062,98 @@ package lka_model_pkg;
         // Fitter
         // --------------------------------------------------------------------
 
-        function void fit_update(input int key, input int x, input int y, input int qp);
-            int index;
+        // Line of the first n pairs of xs and ys
+        function lka_line_t fit_pairs(input int xs [16], input int ys [16], input int n,
+                                      input int qp);
             longint sx;
             longint sy;
             longint sxx;
             longint sxy;
+
+            sx = 0;
+            sy = 0;
+            sxx = 0;
+            sxy = 0;
+            for (int i = 0; i < n; i++) begin
+                sx += xs[i];
+                sy += ys[i];
+                sxx += longint'(xs[i]) * xs[i];
+                sxy += longint'(xs[i]) * ys[i];
+            end
+            return lka_refit(n, sx, sy, sxx, sxy, longint'(denom_min),
+                             longint'($signed(default_slope)), qp);
+        endfunction
+
+        function void fit_update(input int key, input int x, input int y, input int qp);
+            int index;
+            int dropped_x;
+            int dropped_y;
+            bit dropped;
+            int xs [16];
+            int ys [16];
 
             if (!key_valid[key]) begin
                 key_n[key] = 0;
                 key_head[key] = 0;
                 key_valid[key] = 1;
             end
-            if (key_n[key] < 16) begin
+            dropped = (key_n[key] == 16);
+            if (!dropped) begin
                 index = (key_head[key] + key_n[key]) % 16;
                 key_n[key]++;
             end else begin
                 index = key_head[key];
+                dropped_x = pair_x[key][index];
+                dropped_y = pair_y[key][index];
                 key_head[key] = (key_head[key] + 1) % 16;
             end
             pair_x[key][index] = x;
             pair_y[key][index] = y;
 
-            sx = 0;
-            sy = 0;
-            sxx = 0;
-            sxy = 0;
             for (int i = 0; i < key_n[key]; i++) begin
-                index = (key_head[key] + i) % 16;
-                sx += pair_x[key][index];
-                sy += pair_y[key][index];
-                sxx += longint'(pair_x[key][index]) * pair_x[key][index];
-                sxy += longint'(pair_x[key][index]) * pair_y[key][index];
+                xs[i] = pair_x[key][(key_head[key] + i) % 16];
+                ys[i] = pair_y[key][(key_head[key] + i) % 16];
             end
-            key_line[key] = lka_refit(key_n[key], sx, sy, sxx, sxy, longint'(denom_min),
-                                      longint'($signed(default_slope)), qp);
+            key_line[key] = fit_pairs(xs, ys, key_n[key], qp);
+
+            // wrap coverage
+            if (wrap_watch[key]) begin
+                wrap_x[key].push_back(x);
+                wrap_y[key].push_back(y);
+                wrap_dropped[key] = dropped;
+            end
+            if (wrap_watch[key] && dropped) begin
+                for (int j = 0; j < 16; j++) begin
+                    int keep_x;
+                    int keep_y;
+
+                    keep_x = xs[j];
+                    keep_y = ys[j];
+                    xs[j] = dropped_x;
+                    ys[j] = dropped_y;
+                    wrap_lines[key][j] = fit_pairs(xs, ys, 16, qp);
+                    xs[j] = keep_x;
+                    ys[j] = keep_y;
+                end
+            end
+        endfunction
+
+        // After a wrap, the frame size of a watched key must differ from the
+        // size that any other choice of the dropped pair would give
+        function void wrap_frame(input int key, input longint x, input longint blocks,
+                                 input longint size);
+            longint other;
+
+            if (!wrap_watch[key] || !wrap_dropped[key]) return;
+            wrap_frames++;
+            for (int j = 0; j < 16; j++) begin
+                other = lka_size(wrap_lines[key][j], x, blocks);
+                if (other == size) begin
+                    wrap_blind.push_back($sformatf(
+                        "frame %0d of key %0d: size %0d also with pair %0d dropped",
+                        frame_number, key, size, j));
+                end
+            end
         endfunction
 
         // --------------------------------------------------------------------
@@ -1101,7 +1168,10 @@ package lka_model_pkg;
             end
             bist_status = 32'h0000_3000;
             for (int s = 0; s < 32; s++) stream_valid[s] = 0;
-            for (int k = 0; k < 128; k++) key_valid[k] = 0;
+            for (int k = 0; k < 128; k++) begin
+                key_valid[k] = 0;
+                wrap_dropped[k] = 0;
+            end
         endfunction
 
     endclass

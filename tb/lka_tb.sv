@@ -207,12 +207,24 @@ module lka_tb;
     // Output ready
     // ------------------------------------------------------------------------
 
+    // A pulse raises m_axis_tready for one cycle over a hold. With a period
+    // set, m_axis_tready is low for the first ready_low cycles of each period.
     int          ready_percent = 100;
     bit          ready_hold = 0;
+    bit          ready_pulse = 0;
+    int          ready_period = 0;
+    int          ready_low = 0;
+    int          ready_phase = 0;
 
     always @(posedge clk_fab) begin
-        if (ready_hold) begin
+        if (ready_pulse) begin
+            m_axis_tready <= 1'b1;
+            ready_pulse = 0;
+        end else if (ready_hold) begin
             m_axis_tready <= 1'b0;
+        end else if (ready_period > 0) begin
+            m_axis_tready <= (ready_phase >= ready_low);
+            ready_phase = (ready_phase + 1) % ready_period;
         end else begin
             m_axis_tready <= stall_rng.chance(ready_percent);
         end
@@ -230,6 +242,10 @@ module lka_tb;
     bit          out_stalled = 0;
     logic [34:0] out_stalled_beat;
     int          valid_cycles = 0;
+
+    // Whole records as they left, class above the four beats
+    bit           capture_on = 0;
+    logic [129:0] captured [$];
 
     function automatic int record_beats(input int kind);
         return (kind == REC_BLOCK) ? 1 : (kind == REC_FRAME) ? 4 : 2;
@@ -269,6 +285,10 @@ module lka_tb;
                     end else begin
                         scoreboard.record(out_kind, out_words, out_beats, out_offer_time,
                                           $realtime);
+                        if (capture_on) begin
+                            captured.push_back({out_kind[1:0], out_words[0], out_words[1],
+                                                out_words[2], out_words[3]});
+                        end
                     end
                     out_beats = 0;
                     out_offered = 0;
@@ -335,6 +355,17 @@ module lka_tb;
         core_cycles(settle);
     endtask
 
+    // Waits until the input has stopped for 100 cycles or has nothing left
+    task automatic wait_input_blocked();
+        int stopped;
+
+        stopped = 0;
+        while (!input_idle() && stopped < 100) begin
+            @(posedge clk_fab);
+            stopped = (drive_valid && !s_axis_tready) ? stopped + 1 : 0;
+        end
+    endtask
+
     // Counter reads only at rest, because counters that control or the
     // parser update may move while a read waits for its back-end turn
     task automatic read_counters();
@@ -342,6 +373,88 @@ module lka_tb;
         for (int a = REG_DROPPED; a <= REG_ABORTED_FRAMES; a++) stimulus.put_read(a);
         wait_quiet();
     endtask
+
+    // ------------------------------------------------------------------------
+    // Output buffering
+    // ------------------------------------------------------------------------
+
+    // Holds m_axis_tready low once every record owed so far has left
+    task automatic hold_output();
+        while (scoreboard.owed() || out_beats != 0) @(posedge clk_fab);
+        ready_hold = 1;
+    endtask
+
+    // With at least 8 block records waiting, the first 8 beats after
+    // m_axis_tready rises must leave on consecutive cycles
+    task automatic release_output(input string where);
+        int saved;
+
+        if (scoreboard.size_of(REC_BLOCK) < 8) begin
+            bench_error($sformatf("%s: %0d block records waiting at the release, 8 needed",
+                                  where, scoreboard.size_of(REC_BLOCK)));
+        end
+        saved = ready_percent;
+        ready_percent = 100;
+        ready_hold = 0;
+        @(posedge clk_fab);
+        while (m_axis_tready !== 1'b1) @(posedge clk_fab);
+        for (int beat = 0; beat < 8; beat++) begin
+            if (m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b1) begin
+                bench_error($sformatf("%s: beat %0d after the release did not transfer",
+                                      where, beat));
+                break;
+            end
+            if (m_axis_tuser !== 2'(REC_BLOCK)) begin
+                bench_error($sformatf("%s: beat %0d after the release is of class %0d",
+                                      where, beat, m_axis_tuser));
+                break;
+            end
+            @(posedge clk_fab);
+        end
+        $display("%t %s: output released after a hold", $realtime, where);
+        ready_percent = saved;
+    endtask
+
+    // A frame sent with the output held until the engine has stopped
+    task automatic held_frame(input string where, input int stream, input int number,
+                              input int width, input int height);
+        lka_picture picture;
+
+        wait_quiet();
+        hold_output();
+        picture = new(random);
+        stimulus.put_frame(stream, number, 1, 27, width, height, picture);
+        wait_input_blocked();
+        core_cycles(1000);
+        release_output(where);
+        wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Record capture
+    // ------------------------------------------------------------------------
+
+    // A captured record with its unused beats and stream fields cleared
+    function automatic logic [129:0] without_stream(input logic [129:0] record);
+        logic [1:0]  kind;
+        logic [31:0] words [4];
+
+        kind = record[129:128];
+        for (int i = 0; i < 4; i++) words[i] = record[96 - 32 * i +: 32];
+        for (int i = record_beats(kind); i < 4; i++) words[i] = '0;
+        if (kind == 2'(REC_FRAME)) words[0][28:24] = '0;
+        if (kind == 2'(REC_READ)) words[0][12:8] = '0;
+        return {kind, words[0], words[1], words[2], words[3]};
+    endfunction
+
+    // Captured records of one class, in order
+    function automatic void class_of(input logic [129:0] records [$], input int kind,
+                                     output logic [129:0] picked [$]);
+        picked.delete();
+        foreach (records[i]) begin
+            if (records[i][129:128] == 2'(kind)) picked.push_back(without_stream(records[i]));
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Resets
@@ -476,6 +589,10 @@ module lka_tb;
         if ($rtoi(cycles * 100.0 + 0.5) > 1600) begin
             bench_error($sformatf("block_cycles %0.2f above 16.0", cycles));
         end
+
+        // output held over whole frames, after the measurement
+        held_frame("workload hold 1", 0, 300, 6, 4);
+        held_frame("workload hold 2", 17, 301, 10, 3);
     endtask
 
     // A block every 64 core cycles, a quarter of the full load
@@ -485,11 +602,19 @@ module lka_tb;
         for (int round = 0; round < 2; round++) begin
             for (int s = 0; s < 8; s++) begin
                 picture = new(random);
+
+                // the output held over one paced frame
+                if (round == 1 && s == 3) hold_output();
+
                 stimulus.put_start(s, round, round == 0 ? 0 : 1, 24 + s, 4, 3);
                 if (round > 0) stimulus.put_report(s, 0, 24 + s, 12 * (80 + 11 * s));
                 for (int i = 0; i < 12; i++) begin
                     stimulus.put_block(picture, i % 4, i / 4);
                     core_cycles(64);
+                end
+                if (round == 1 && s == 3) begin
+                    core_cycles(300);
+                    release_output("quarter hold");
                 end
             end
         end
@@ -548,6 +673,13 @@ module lka_tb;
         stimulus.put_read(REG_BIST_STATUS);
         stimulus.put_window(2, 3);
         wait_quiet();
+
+        // The window memory was left out of both marches and still holds
+        // the x of frames 1 to 3. The stream's next frame end must clear it.
+        stimulus.put_frame(2, 4, 2, 28, 3, 2, picture);
+        for (int k = 0; k < 6; k++) stimulus.put_window(2, k);
+        stimulus.put_window(2, 31);
+        wait_quiet();
     endtask
 
     // ------------------------------------------------------------------------
@@ -592,6 +724,12 @@ module lka_tb;
         reset_frame++;
         stimulus.put_frame(reset_stream, reset_frame, 1, 30, 4, 2, picture);
         reset_frame++;
+
+        // slots of frames before the reset, and one ahead of the newest
+        for (int back = 3; back <= 5; back++) begin
+            stimulus.put_window(reset_stream, (reset_frame - back) % 32);
+        end
+        stimulus.put_window(reset_stream, (reset_frame + 8) % 32);
         read_counters();
     endtask
 
@@ -619,8 +757,10 @@ module lka_tb;
         after_reset(core);
     endtask
 
+    // Long enough idle for every root gate to close
     task automatic reset_from_idle(input bit core);
         wait_quiet();
+        core_cycles(1000);
         #(0.37);
         if (core) begin
             core_reset(25 * core_period, lka_single(lka_cmd_read(REG_ID), 2'd1));
@@ -662,6 +802,64 @@ module lka_tb;
         after_reset(1);
     endtask
 
+    // A core reset while a frame record is offered with m_axis_tready low,
+    // after taken_beats of its beats have left. The record finishes whole,
+    // the records behind it are dropped, and the frame that the parser
+    // passed last gets an aborted record.
+    task automatic reset_on_frame_record(input int taken_beats);
+        lka_picture picture;
+        logic [129:0] frames [$];
+        int count_before [3];
+        int taken;
+        int number;
+
+        wait_quiet();
+        ready_hold = 1;
+        number = 30 + taken_beats;
+        picture = new(random);
+        stimulus.put_frame(22, number, 1, 27, 1, 1, picture);
+        stimulus.put_start(23, number, 2, 31, 2, 2);
+        stimulus.put_blocks(picture, 2, 0, 2);
+        wait_sent();
+
+        // block records pass one at a time, the frame record up to its beat
+        taken = 0;
+        forever begin
+            @(negedge clk_fab);
+            if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0) begin
+                if (m_axis_tuser === 2'(REC_FRAME) && taken == taken_beats) break;
+                if (m_axis_tuser === 2'(REC_FRAME)) taken++;
+                ready_pulse = 1;
+            end
+        end
+        fab_cycles(3);
+        for (int k = 0; k < 3; k++) count_before[k] = scoreboard.received[k];
+        captured.delete();
+        capture_on = 1;
+        core_reset(20 * core_period);
+        fab_cycles(40);
+        ready_hold = 0;
+        settle_reset();
+        capture_on = 0;
+
+        foreach (captured[i]) begin
+            if (captured[i][129:128] == 2'(REC_FRAME)) frames.push_back(captured[i]);
+        end
+        if (scoreboard.received[REC_BLOCK] != count_before[REC_BLOCK] ||
+            scoreboard.received[REC_READ] != count_before[REC_READ] || frames.size() != 2) begin
+            bench_error($sformatf("reset at frame beat %0d: %0d, %0d, %0d records, not 0, 2, 0",
+                                  taken_beats,
+                                  scoreboard.received[REC_BLOCK] - count_before[REC_BLOCK],
+                                  frames.size(),
+                                  scoreboard.received[REC_READ] - count_before[REC_READ]));
+        end else if (frames[0][127:96] !== {1'b0, 2'd1, 5'd22, 8'h0, number[15:0]} ||
+                     frames[1][127:96] !== {1'b1, 2'd2, 5'd23, 8'h0, number[15:0]}) begin
+            bench_error($sformatf("reset at frame beat %0d: frame records %08h, %08h",
+                                  taken_beats, frames[0][127:96], frames[1][127:96]));
+        end
+        after_reset(1);
+    endtask
+
     task automatic test_resets();
         reset_setup();
         for (int phase = 0; phase < 4; phase++) reset_in_traffic(0, phase);
@@ -670,6 +868,8 @@ module lka_tb;
         reset_from_idle(1);
         reset_on_offered(1);
         reset_on_offered(0);
+        reset_on_frame_record(0);
+        reset_on_frame_record(2);
     endtask
 
     // ------------------------------------------------------------------------
@@ -726,6 +926,35 @@ module lka_tb;
         stimulus.put_start(2, 11, 0, 41, 3, 3);
         stimulus.put_start(2, 12, 1, 19, 1, 1);
         stimulus.put_block(picture, 0, 0);
+        read_counters();
+
+        // A frame that loses its fourth block to a class change stays open
+        // short of one block, until the next frame start closes it as
+        // aborted. Blocks after the last frame are orphans.
+        picture = new(random);
+        stimulus.put_start(4, 20, 1, 30, 3, 2);
+        stimulus.put_blocks(picture, 3, 0, 3);
+        stimulus.put(stimulus.bad_block(8, 5, 2'd2));
+        stimulus.put_blocks(picture, 3, 4, 2);
+        wait_quiet();
+        stimulus.put_read(REG_STATUS);
+        stimulus.put_start(4, 21, 1, 30, 1, 1);
+        stimulus.put_block(picture, 0, 0);
+        stimulus.put_flat(50);
+        stimulus.put_block(picture, 1, 1);
+        read_counters();
+
+        // 33 frames without a report retire the oldest. A report 32 frames
+        // back is late although its slot is pending for a newer frame, and a
+        // report 31 frames back is applied.
+        picture = new(random);
+        for (int f = 0; f < 33; f++) stimulus.put_frame(5, 100 + f, f % 4, 22, 1, 1, picture);
+        stimulus.put_report(5, 100, 22, 3000);
+        stimulus.put_report(5, 99, 22, 3000);
+        stimulus.put_report(5, 101, 22, 3000);
+        stimulus.put_report(5, 132, 22, 5000);
+        stimulus.put_frame(5, 133, 1, 22, 1, 1, picture);
+        for (int k = 3; k < 7; k++) stimulus.put_window(5, k);
         read_counters();
 
         // frame open flag
@@ -790,6 +1019,88 @@ module lka_tb;
     // Random stalls on both streams
     // ------------------------------------------------------------------------
 
+    // The same sequence on four streams, each under another output stall
+    // pattern: none, random, held until the input stops, and low six cycles
+    // in eight. Reports lie right behind a frame's last block and five blocks
+    // before a frame end. Apart from the stream fields, every pattern must
+    // give the records of the first. The pictures come from a fixed seed.
+    task automatic same_records_under_stalls();
+        lka_random fixed;
+        lka_picture picture [5];
+        logic [129:0] baseline [$];
+        logic [129:0] expected [$];
+        logic [129:0] got [$];
+        int s;
+        int differ;
+        int saved;
+
+        fixed = new(32'h0005_1A11);
+        for (int f = 0; f < 5; f++) picture[f] = new(fixed);
+        saved = ready_percent;
+        for (int pattern = 0; pattern < 4; pattern++) begin
+            s = 24 + pattern;
+            wait_quiet();
+            captured.delete();
+            capture_on = 1;
+
+            // output stall pattern
+            case (pattern)
+                0: ready_percent = 100;
+                1: ready_percent = 30;
+                2: ready_hold = 1;
+                default: begin
+                    ready_period = 8;
+                    ready_low = 6;
+                end
+            endcase
+
+            // reports behind a last block and five blocks before a frame end
+            stimulus.put_write(REG_DRAIN + s, 1);
+            stimulus.put_frame(s, 0, 1, 30, 2, 2, picture[0]);
+            stimulus.put_frame(s, 1, 1, 30, 2, 2, picture[1]);
+            stimulus.put_report(s, 1, 30, 5200);
+            stimulus.put_start(s, 2, 1, 30, 4, 2);
+            stimulus.put_blocks(picture[2], 4, 0, 3);
+            stimulus.put_report(s, 0, 29, 7300);
+            stimulus.put_blocks(picture[2], 4, 3, 5);
+            stimulus.put_frame(s, 3, 1, 30, 2, 2, picture[3]);
+            stimulus.put_report(s, 3, 31, 4100);
+            stimulus.put_start(s, 4, 1, 30, 4, 2);
+            stimulus.put_blocks(picture[4], 4, 0, 3);
+            stimulus.put_report(s, 2, 30, 9900);
+            stimulus.put_blocks(picture[4], 4, 3, 5);
+            for (int k = 0; k < 6; k++) stimulus.put_window(s, k);
+
+            if (pattern == 2) begin
+                wait_input_blocked();
+                core_cycles(500);
+                ready_hold = 0;
+            end
+            wait_quiet();
+            capture_on = 0;
+            ready_percent = saved;
+            ready_period = 0;
+
+            // same records as without stalls
+            if (pattern == 0) baseline = captured;
+            for (int kind = 0; kind < 3; kind++) begin
+                class_of(baseline, kind, expected);
+                class_of(captured, kind, got);
+                differ = (got.size() != expected.size());
+                foreach (got[i]) begin
+                    if (i < expected.size() && got[i] !== expected[i]) differ++;
+                end
+                if (differ != 0) begin
+                    bench_error($sformatf("stall pattern %0d: class %0d, %0d of %0d records differ",
+                                          pattern, kind, differ, got.size()));
+                end
+            end
+        end
+        if (baseline.size() != 28 + 5 + 6) begin
+            bench_error($sformatf("%0d records without stalls, expected 39", baseline.size()));
+        end
+    endtask
+
     task automatic test_stalls();
         lka_picture picture;
         int number [6];
@@ -799,6 +1110,7 @@ module lka_tb;
         int height;
 
         valid_percent = 55;
+        same_records_under_stalls();
         ready_percent = 45;
         for (int k = 0; k < 6; k++) number[k] = 0;
         stimulus.put_write(REG_DRAIN + 1, 3);
@@ -934,6 +1246,7 @@ module lka_tb;
         lka_picture picture;
         lka_picture same;
         int s;
+        int unused [4] = '{0, 1, 17, 31};
 
         // a key's first report, two equal reports, then sixteen and more
         s = 10;
@@ -1017,6 +1330,84 @@ module lka_tb;
         stimulus.put_read(REG_LATE_REPORTS);
         stimulus.put_window(12, 2);
         stimulus.put_window(12, 31);
+
+        // slots that no frame has used since the stream became valid
+        stimulus.put_frame(21, 7, 2, 26, 1, 1, same);
+        stimulus.put_window(21, 7);
+        foreach (unused[i]) stimulus.put_window(21, unused[i]);
+
+        // QP above 51 acts as 51 in the lambda, QSTEP and INVQ tables
+        stimulus.put_write(REG_DEFAULT_QP, 55);
+        stimulus.put_read(REG_DEFAULT_QP);
+        for (int qp = 52; qp < 64; qp++) begin
+            picture = new(random, qp % 6);
+            stimulus.put_frame(20, qp - 52, 0, qp, 3, 2, picture);
+        end
+        stimulus.put_report(20, 11, 60, 1700);
+        stimulus.put_frame(20, 12, 0, 63, 3, 2, picture);
+        stimulus.put_window(20, 11);
+        stimulus.put_window(20, 12);
+        stimulus.put_write(REG_DEFAULT_QP, 26);
+
+        history_wrap();
+    endtask
+
+    // Two keys of two streams get 29 reports each with distinct x and y,
+    // between frame ends of the same key. After the first wrap the model
+    // confirms that each frame size would change had any other pair been
+    // dropped. The pictures come from a fixed seed, so this holds at every
+    // +seed.
+    task automatic history_wrap();
+        lka_random fixed;
+        lka_picture picture;
+        int key [2];
+        int s;
+        int kind;
+        int unique_x [int];
+        int unique_y [int];
+
+        fixed = new(32'h00C0_FFEE);
+        key[0] = 4 * 18 + 2;
+        key[1] = 4 * 19 + 1;
+        model.wrap_watch[key[0]] = 1;
+        model.wrap_watch[key[1]] = 1;
+
+        // each report right after the next frame of its key
+        for (int f = 0; f < 30; f++) begin
+            for (int k = 0; k < 2; k++) begin
+                s = 18 + k;
+                kind = 2 - k;
+                picture = new(fixed, 3);
+                stimulus.put_frame(s, f, kind, 30, 2, 2, picture);
+                if (f > 0) begin
+                    stimulus.put_report(s, f - 1, 8 + (f + k) % 5,
+                                        1500 + 523 * ((7 * f + 3 * k) % 29));
+                end
+            end
+        end
+        wait_quiet();
+
+        // distinct pairs
+        for (int k = 0; k < 2; k++) begin
+            unique_x.delete();
+            unique_y.delete();
+            foreach (model.wrap_x[key[k]][i]) unique_x[model.wrap_x[key[k]][i]] = 1;
+            foreach (model.wrap_y[key[k]][i]) unique_y[model.wrap_y[key[k]][i]] = 1;
+            if (model.wrap_x[key[k]].size() < 24 || unique_x.num() != model.wrap_x[key[k]].size() ||
+                unique_y.num() != model.wrap_y[key[k]].size()) begin
+                bench_error($sformatf("key %0d: %0d reports with %0d distinct x and %0d distinct y",
+                                      key[k], model.wrap_x[key[k]].size(), unique_x.num(),
+                                      unique_y.num()));
+            end
+        end
+
+        // frame sizes that tell the dropped pair
+        $display("history wrap: %0d frame records checked after a dropped pair",
+                 model.wrap_frames);
+        if (model.wrap_frames < 24) begin
+            bench_error($sformatf("only %0d frames after a wrap", model.wrap_frames));
+        end
+        foreach (model.wrap_blind[i]) bench_error(model.wrap_blind[i]);
     endtask
 
     // ------------------------------------------------------------------------

@@ -255,6 +255,61 @@ module lka_model_test;
         check_record("BIST passed", REC_READ, 32'h2000_0002, 32'h0000_3000);
         check_record("slot after BIST", REC_READ, 32'h5000_0301, 0);
 
+        // The first frame end after the march clears every slot of stream 3,
+        // so slot 1 no longer shows x = 124. Slot 5 gets 4 units less a
+        // drain of 2.
+        model.block_q.delete();
+        model.frame_q.delete();
+        model.packet(lka_single(lka_cmd_frame(3, 5, 1, 26, 2, 1), 2'd1));
+        model.packet(flat_block(100));
+        model.packet(flat_block(100));
+        model.packet(lka_single(lka_cmd_window(3, 1), 2'd1));
+        model.packet(lka_single(lka_cmd_window(3, 5), 2'd1));
+        model.packet(lka_single(lka_cmd_window(3, 31), 2'd1));
+        check_record("frame 5 after BIST", REC_FRAME, 32'h2300_0005, 249, 5022, 32'h0002_0002);
+        check_record("stale slot 1", REC_READ, 32'h5000_0301, 0);
+        check_record("slot 5", REC_READ, 32'h5000_0305, 32'hA002_007C);
+        check_record("unused slot 31", REC_READ, 32'h5000_031F, 0);
+
+        // --------------------------------------------------------------------
+        // QP above 51
+        // --------------------------------------------------------------------
+
+        model = new();
+        model.packet(lka_single(lka_cmd_write(REG_DEFAULT_QP, 55), 2'd1));
+
+        // Flat 100 at lambda 83: 8x8 costs 896 + 83, quarter 0 costs
+        // 224 + 83 and the others 83, so the split cost is 556
+        model.packet(lka_single(lka_cmd_frame(6, 0, 0, 63, 1, 1), 2'd1));
+        model.packet(flat_block(100));
+        check_record("QP 63 block", REC_BLOCK, 32'h022C_9249);
+
+        // default line at INVQ 18: 556 x 18 >> 12 = 2
+        check_record("QP 63 frame", REC_FRAME, 32'h0600_0000, 556, 2, 0);
+
+        // y = 200 x 3620 / 16 = 45250 and slope 20834, then yhat 45248
+        // and size 45248 x 18 >> 12 = 198
+        model.packet(lka_single(lka_report(6, 0, 60, 200), 2'd2));
+        model.packet(lka_single(lka_cmd_frame(6, 1, 0, 52, 1, 1), 2'd1));
+        model.packet(flat_block(100));
+        check_record("QP 52 block", REC_BLOCK, 32'h022C_9249);
+        check_record("frame after a QP 60 report", REC_FRAME, 32'h0600_0001, 556, 198, 0);
+        check("norm bits at QP 63", lka_norm_bits(900, 63, 4), 50906);
+
+        // --------------------------------------------------------------------
+        // History wrap
+        // --------------------------------------------------------------------
+
+        // An outlier (100, 5000) and then 16 pairs on y = 0.7 x - 20. The
+        // 17th report drops the outlier, which leaves slope 179 and
+        // intercept trunc(-81328 / 4096) = -19.
+        model.fit_update(9, 100, 5000, 20);
+        for (int i = 1; i <= 16; i++) model.fit_update(9, 100 + 10 * i, 50 + 7 * i, 20);
+        check("wrap n", model.key_n[9], 16);
+        check("wrap head", model.key_head[9], 1);
+        check("wrap slope", model.key_line[9].slope, 179);
+        check("wrap intercept", model.key_line[9].intercept, -19);
+
         if (failed == 0) begin
             $display("%0d passed, %0d failed", passed, failed);
         end else begin
