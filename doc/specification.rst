@@ -551,12 +551,17 @@ Predictor               east edge                          window and trajectory
 -------------------------
 
 Bumps lie on a 50 um grid from (25, 25) um, VDD and VSS alternating as a
-checkerboard, and the site inside the keep-out is dropped. M9 straps run in
-VDD and VSS pairs under every bump column and M8 straps in pairs under every
-bump row, and each bump lands only on its own net's strap, because a single
-strap under a checkerboard row would join both nets. Every strap stops at the
-keep-out's edge. Stacked vias reach the M5 and M6 straps, and rails run on M1
-and M2.
+checkerboard, and the site inside the keep-out is dropped, which leaves 6
+VDD and 5 VSS bumps. M9 straps run in VDD and VSS pairs under every bump
+column and M8 straps in pairs under every bump row, and each bump lands only
+on its own net's strap, because a single strap under a checkerboard row
+would join both nets. Three more pairs run between each two, so the pairs
+repeat every 12.5 um from the core's west and south edges. The straps are 2
+um wide, the widest that M8 and M9 allow, with 1 um between the two nets.
+M7 straps of 0.544 um lie under the M9 straps, and the M5 and M6 straps form
+the mesh below, with rails on M1 and M2. Vias join one layer pair at a time,
+because stacked vias left M6 and M7 landing shapes wider than those layers
+allow. Every strap stops at the keep-out's edge.
 
 The IR target of 3% per rail at 1.25 times full-load power is a limit of
 2.4% at the workload's power. For IR analysis each 256x64 and the 64x28 count

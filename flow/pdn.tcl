@@ -36,24 +36,40 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Strap pairs under the bump columns (M9) and rows (M8), VDD first. The
-# offsets count from the core's edge.
+# Strap pairs under the bump columns (M9) and rows (M8), VDD first, and
+# three more pairs between each two, at the layers' widest strap of 2 um. At
+# the first layout one 1.6 um pair a bump pitch left 6% of drop at the west
+# edge, since such a strap has 12 ohm over one bump pitch. The offsets count
+# from the core's edge.
+# The pattern is stepped back to the first pair inside the core, so the
+# west and south strips also have straps; the first layout's pairs began
+# under the first bump column and row, and the cells west of it showed three
+# times the drop of the rest.
 set pair_start [expr {$bump_first - ($strap_width + $strap_gap) / 2 - $strap_width / 2}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $bump_pitch \
-    -offset [expr {$pair_start - $core_xmin}] -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $bump_pitch \
-    -offset [expr {$pair_start - $core_ymin}] -starts_with POWER
+set x_offset [expr {fmod($pair_start - $core_xmin, $strap_pitch)}]
+set y_offset [expr {fmod($pair_start - $core_ymin, $strap_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
+    -offset $x_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
+    -offset $y_offset -starts_with POWER
+
+# M7 straps under each M9 strap carry the current between M6 and M8. At the
+# first layout, stacked vias from M5 to M8 and from M6 to M9 left M6 and M7
+# landing shapes as wide as the straps they joined, over the layers' 0.64 um
+# limit, and V6 cuts closer than 45 nm.
+set m7_width 0.544
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$strap_width + $strap_gap - $m7_width}] \
+    -pitch $strap_pitch -offset [expr {$x_offset + ($strap_width - $m7_width) / 2}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Stacked vias from the bump straps to the mesh. pdngen's default via arrays
-# above M6 set their cuts closer than the kit's via spacing allows: V6 needs
-# a cut pitch of 0.078 um and V8 one of 0.114 um, and a stack takes one
-# pitch for all its cuts.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# One via layer at a time from the mesh to the bump straps. pdngen's default
+# arrays set V6 and V8 cuts closer than the kit allows, so those two get a
+# wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------

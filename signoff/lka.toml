@@ -72,63 +72,63 @@ reason = "scan flops, chains and the test enable of the inferred clock gates are
 # flow/power_sources.tcl prints them from the bump list of flow/bumps.tcl
 [power]
 sources.VDD = [
-    ["M9", 22.6, 18.6],
-    ["M9", 22.6, 21.8],
-    ["M9", 22.6, 25.0],
-    ["M9", 22.6, 28.2],
-    ["M9", 22.6, 31.4],
-    ["M9", 22.6, 118.6],
-    ["M9", 22.6, 121.8],
-    ["M9", 22.6, 125.0],
-    ["M9", 22.6, 128.2],
-    ["M9", 22.6, 131.4],
-    ["M9", 72.6, 68.6],
-    ["M9", 72.6, 71.8],
-    ["M9", 72.6, 75.0],
-    ["M9", 72.6, 78.2],
-    ["M9", 72.6, 81.4],
-    ["M9", 122.6, 18.6],
-    ["M9", 122.6, 21.8],
-    ["M9", 122.6, 25.0],
-    ["M9", 122.6, 28.2],
-    ["M9", 122.6, 31.4],
-    ["M9", 122.6, 118.6],
-    ["M9", 122.6, 121.8],
-    ["M9", 122.6, 125.0],
-    ["M9", 122.6, 128.2],
-    ["M9", 122.6, 131.4],
-    ["M9", 172.6, 68.6],
-    ["M9", 172.6, 71.8],
-    ["M9", 172.6, 75.0],
-    ["M9", 172.6, 78.2],
-    ["M9", 172.6, 81.4],
+    ["M9", 23.5, 18.6],
+    ["M9", 23.5, 21.8],
+    ["M9", 23.5, 25.0],
+    ["M9", 23.5, 28.2],
+    ["M9", 23.5, 31.4],
+    ["M9", 23.5, 118.6],
+    ["M9", 23.5, 121.8],
+    ["M9", 23.5, 125.0],
+    ["M9", 23.5, 128.2],
+    ["M9", 23.5, 131.4],
+    ["M9", 73.5, 68.6],
+    ["M9", 73.5, 71.8],
+    ["M9", 73.5, 75.0],
+    ["M9", 73.5, 78.2],
+    ["M9", 73.5, 81.4],
+    ["M9", 123.5, 18.6],
+    ["M9", 123.5, 21.8],
+    ["M9", 123.5, 25.0],
+    ["M9", 123.5, 28.2],
+    ["M9", 123.5, 31.4],
+    ["M9", 123.5, 118.6],
+    ["M9", 123.5, 121.8],
+    ["M9", 123.5, 125.0],
+    ["M9", 123.5, 128.2],
+    ["M9", 123.5, 131.4],
+    ["M9", 173.5, 68.6],
+    ["M9", 173.5, 71.8],
+    ["M9", 173.5, 75.0],
+    ["M9", 173.5, 78.2],
+    ["M9", 173.5, 81.4],
 ]
 sources.VSS = [
-    ["M9", 27.4, 68.6],
-    ["M9", 27.4, 71.8],
-    ["M9", 27.4, 75.0],
-    ["M9", 27.4, 78.2],
-    ["M9", 27.4, 81.4],
-    ["M9", 77.4, 18.6],
-    ["M9", 77.4, 21.8],
-    ["M9", 77.4, 25.0],
-    ["M9", 77.4, 28.2],
-    ["M9", 77.4, 31.4],
-    ["M9", 77.4, 118.6],
-    ["M9", 77.4, 121.8],
-    ["M9", 77.4, 125.0],
-    ["M9", 77.4, 128.2],
-    ["M9", 77.4, 131.4],
-    ["M9", 127.4, 68.6],
-    ["M9", 127.4, 71.8],
-    ["M9", 127.4, 75.0],
-    ["M9", 127.4, 78.2],
-    ["M9", 127.4, 81.4],
-    ["M9", 177.4, 118.6],
-    ["M9", 177.4, 121.8],
-    ["M9", 177.4, 125.0],
-    ["M9", 177.4, 128.2],
-    ["M9", 177.4, 131.4],
+    ["M9", 26.5, 68.6],
+    ["M9", 26.5, 71.8],
+    ["M9", 26.5, 75.0],
+    ["M9", 26.5, 78.2],
+    ["M9", 26.5, 81.4],
+    ["M9", 76.5, 18.6],
+    ["M9", 76.5, 21.8],
+    ["M9", 76.5, 25.0],
+    ["M9", 76.5, 28.2],
+    ["M9", 76.5, 31.4],
+    ["M9", 76.5, 118.6],
+    ["M9", 76.5, 121.8],
+    ["M9", 76.5, 125.0],
+    ["M9", 76.5, 128.2],
+    ["M9", 76.5, 131.4],
+    ["M9", 126.5, 68.6],
+    ["M9", 126.5, 71.8],
+    ["M9", 126.5, 75.0],
+    ["M9", 126.5, 78.2],
+    ["M9", 126.5, 81.4],
+    ["M9", 176.5, 118.6],
+    ["M9", 176.5, 121.8],
+    ["M9", 176.5, 125.0],
+    ["M9", 176.5, 128.2],
+    ["M9", 176.5, 131.4],
 ]
 
 # ----------------------------------------------------------------------------
