@@ -58,9 +58,10 @@ S2    A one-domain reset while the other domain's root gates    high      Crossi
 S3    A frame that loses a block never completes and holds a    medium    A frame start closes an open frame as aborted; blocks with no    bench run ``errors``
       frame context for ever                                              open frame are dropped and counted
 S4    A core-only reset withdraws an offered output beat and    medium    The fabric side completes a begun record before acknowledging;   bench run ``resets`` (core reset with
-      cuts a record in two                                                records are published whole; an aborted record follows           ``m_axis_tready`` low)
-S5    A 16-bit window slot cannot hold cost, type and pending,  medium    Slot of 32 bits over both memories; newest frame number kept;    bench run ``errors`` (late reports,
-      and a late report pairs with the wrong frame                        reports 32 or more frames back dropped and counted               33rd pending frame)
+      cuts a record in two                                                records are published whole; the frame still open gets an        ``m_axis_tready`` low, 0 and 2 beats
+                                                                          aborted record                                                   taken)
+S5    A 16-bit window slot cannot hold cost, type and pending,  medium    Slot of 32 bits over both memories; newest frame number kept;    bench runs ``errors`` and ``fitter``
+      and a late report pairs with the wrong frame                        reports 32 or more frames back dropped and counted               (late reports, 33rd pending frame)
 S6    A report near a frame end changes the frame's record      medium    Frame ends, reports, reads and register accesses are executed    bench run ``stalls``
       depending on stalls                                                 one at a time in stream order
 ====  ========================================================  ========  ===============================================================  ==========================================
@@ -68,5 +69,29 @@ S6    A report near a frame end changes the frame's record      medium    Frame 
 3 State
 =======
 
-The state of each covering test is kept in the project README and in
-signoff/pending.
+The state of each covering test at commit ``743cb6f`` is given in the
+following table. The bench runs are those of the sign-off bench check.
+
+====  =========================================================================
+ID    State
+====  =========================================================================
+R1    model tests pass; bench ``bist`` passes on the RTL, not yet on a netlist
+R2    bench ``workload`` and ``stalls`` pass
+R3    bench ``errors`` and ``fitter`` pass (first, equal and 29 distinct reports)
+R4    bench ``sizes`` passes with 1 x 1, 60 x 34 and 240 x 135 frames
+R5    bench ``workload`` passes, ``block_cycles`` 16.00
+R6    bench ``resets`` and ``bist`` pass; four-state reset simulation not yet written
+R7    placed netlist proved equal to the RTL with ``test_scan_en`` at 0
+R8    bench ``resets`` passes at core periods of 0.8, 0.9, 1.0, 1.13, 1.3 and 1.37 ns
+R9    bench ``bist`` passes
+R10   bench ``workload`` passes
+R11   floorplan check passes; sign-off grid and lvs in the first whole run
+R12   placed slack +38.7 ps at SS (runs, record 02)
+S1    bench ``bist`` passes
+S2    bench ``resets`` passes; closed gates are not visible at the ports, so a
+      long idle stands in for them
+S3    bench ``errors`` passes
+S4    bench ``resets`` passes
+S5    bench ``errors`` and ``fitter`` pass
+S6    bench ``stalls`` passes under four output stall patterns
+====  =========================================================================
