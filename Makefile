@@ -184,5 +184,116 @@ picture: place
 power-sources: place
 	@tclsh flow/power_sources.tcl $(PLACED)/lka_top.def
 
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure, on the final layout and in
+# simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: targets targets-fails slvt slvt-fails clock-gating clock-gating-fails clock-tree \
+        clock-tree-fails reset-sim reset-sim-fails idle-sram idle-sram-fails scan-shift \
+        scan-shift-fails power-ratio power-ratio-fails
+
+CHECKS        := $(BUILD)/targets
+CHECK_THREADS := 4
+STITCH_LOG    := $(BUILD)/orfs/logs/asap7/lka/base/3_1_place_gp_skip_io.log
+
+# These read the results of the flow and never run its stages
+TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio
+
+$(TARGET_CHECKS) $(addsuffix -fails,$(TARGET_CHECKS)): override THREADS = $(CHECK_THREADS)
+
+targets: $(TARGET_CHECKS)
+
+targets-fails: $(addsuffix -fails,$(TARGET_CHECKS))
+
+# $(call run_check,NAME,COMMAND): keeps the log, shows the figures and the
+# verdict, and passes only on a PASS line
+define run_check
+	@mkdir -p $(CHECKS)
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(MISS|FIGURE|PASS|FAIL)' $(CHECKS)/$(1).log; \
+	if [ $$status -eq 0 ] && grep -q '^PASS' $(CHECKS)/$(1).log; then exit 0; fi; \
+	grep -q -E '^(PASS|FAIL)' $(CHECKS)/$(1).log || { tail -5 $(CHECKS)/$(1).log; echo "$(1): did not run"; }; \
+	exit 1
+endef
+
+# $(call expect_fail,NAME,COMMAND): the check must fail on its bad input by
+# its own verdict, and not because it could not run
+define expect_fail
+	@mkdir -p $(CHECKS)
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^PASS' $(CHECKS)/$(1).log; then \
+	    echo "$(1): the bad input passed"; exit 1; \
+	elif grep '^FAIL' $(CHECKS)/$(1).log; then \
+	    echo "$(1): failed on the bad input, as it must"; \
+	else \
+	    tail -5 $(CHECKS)/$(1).log; echo "$(1): did not run"; exit 1; \
+	fi
+endef
+
+# SLVT share of the final netlist
+slvt:
+	$(call run_check,slvt,python3 scripts/slvt_share.py $(RESULTS)/6_final.v)
+
+slvt-fails:
+	$(call expect_fail,slvt_bad,python3 scripts/slvt_share.py tests/cases/slvt_bad.v)
+
+# Flops behind clock gates and the root gate of each unit
+clock-gating:
+	$(call run_check,clock_gating,env LKA_DB=$(RESULTS)/6_final.odb $(LAYOUT_SHELL) scripts/clock_gating.tcl)
+
+clock-gating-fails:
+	$(call expect_fail,clock_gating_bad,env LKA_DB=tests/cases/clock_gating_bad.def $(LAYOUT_SHELL) scripts/clock_gating.tcl)
+
+# Insertion delay and skew of each clock at SS and FF, and utilization
+clock-tree:
+	$(call run_check,clock_tree_ss,env LKA_CORNER=SS LKA_DB=$(RESULTS)/6_final.odb LKA_SPEF=$(RESULTS)/6_final.spef \
+	    $(LAYOUT_SHELL) scripts/clock_tree.tcl)
+	$(call run_check,clock_tree_ff,env LKA_CORNER=FF LKA_DB=$(RESULTS)/6_final.odb LKA_SPEF=$(RESULTS)/6_final.spef \
+	    $(LAYOUT_SHELL) scripts/clock_tree.tcl)
+
+clock-tree-fails:
+	$(call expect_fail,clock_tree_bad,env LKA_CORNER=SS LKA_DB=tests/cases/clock_tree_bad.def \
+	    LKA_SPEF=tests/cases/clock_tree_bad.spef $(LAYOUT_SHELL) scripts/clock_tree.tcl)
+
+# Control outputs after reset, in four states on the RTL
+reset-sim:
+	$(call run_check,reset_sim,$(SIMULATE) $(RTL_FILES) -f tests/reset/reset.f --top lka_reset_tb)
+
+reset-sim-fails:
+	$(call expect_fail,reset_sim_bad,$(SIMULATE) tests/cases/reset_bad_top.sv -f tests/reset/reset.f --top lka_reset_tb)
+
+# SRAM enables while the engine idles, on the RTL
+idle-sram:
+	$(call run_check,idle_sram,$(SIMULATE) $(RTL_FILES) -f tests/idle/idle.f --top lka_idle_tb)
+
+idle-sram-fails:
+	$(call expect_fail,idle_sram_bad,$(SIMULATE) tests/cases/idle_bad_top.sv -f tests/idle/idle.f --top lka_idle_tb)
+
+# Scan shift through every chain of the final netlist, in four states
+scan-shift:
+	$(call run_check,scan_shift,python3 scripts/scan_shift.py $(RESULTS)/6_final.v $(STITCH_LOG) $(CHECKS)/scan \
+	    $(SIMULATE))
+
+scan-shift-fails:
+	$(call expect_fail,scan_shift_bad,python3 scripts/scan_shift.py tests/cases/scan_bad.v tests/cases/scan_bad.log \
+	    $(CHECKS)/scan_bad $(SIMULATE))
+
+# Idle and quarter-load cell power against full load, at SS on the final
+# layout, with the activity of the bench's runs on the final netlist
+power-ratio:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/power_activity.py $(RESULTS)/6_final.v $(CHECKS)/power $(VERILATE) \
+	    > $(CHECKS)/power_activity.log 2>&1 \
+	    || { tail -3 $(CHECKS)/power_activity.log; echo "FAIL: no activity from the bench on the netlist"; exit 1; }
+	@cat $(CHECKS)/power_activity.log
+	$(call run_check,power_ratio,env LKA_DB=$(RESULTS)/6_final.odb LKA_SPEF=$(RESULTS)/6_final.spef \
+	    LKA_ACTIVITY=$(CHECKS)/power LKA_SCOPE=lka_tb/dut $(LAYOUT_SHELL) scripts/power_ratio.tcl)
+
+# The bad case reuses the small layout of the clock tree case
+power-ratio-fails:
+	$(call expect_fail,power_ratio_bad,env LKA_DB=tests/cases/clock_tree_bad.def LKA_SPEF=tests/cases/clock_tree_bad.spef \
+	    LKA_ACTIVITY=tests/cases/power_bad LKA_SCOPE=lka_tb/dut $(LAYOUT_SHELL) scripts/power_ratio.tcl)
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/place $(BUILD)/equivalence $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/place $(BUILD)/equivalence $(STAMPS) $(CHECKS)
