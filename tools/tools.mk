@@ -21,3 +21,7 @@ EQUIVALENCE_INPUTS = tools/eqcheck.sh tools/eqcheck_job.yaml tools/tools.mk
 # Simulation: $(SIMULATE) -f FILES.f --top TOP; exits non-zero on a failed
 # check or assertion
 SIMULATE = poppy sim --threads 2
+
+# Verilator-compatible builds of the simulator: VERILATE OPTIONS FILES..
+# builds a binary that writes SAIF activity with --trace-saif
+VERILATE = poppy verilate
