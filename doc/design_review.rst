@@ -69,24 +69,27 @@ S6    A report near a frame end changes the frame's record      medium    Frame 
 3 State
 =======
 
-The state of each covering test at commit ``743cb6f`` is given in the
+The state of each covering test at commit ``b60afe6`` is given in the
 following table. The bench runs are those of the sign-off bench check.
 
 ====  =========================================================================
 ID    State
 ====  =========================================================================
-R1    model tests pass; bench ``bist`` passes on the RTL, not yet on a netlist
+R1    model tests pass; bench ``bist`` passes on the RTL and on both netlists
 R2    bench ``workload`` and ``stalls`` pass
 R3    bench ``errors`` and ``fitter`` pass (first, equal and 29 distinct reports)
 R4    bench ``sizes`` passes with 1 x 1, 60 x 34 and 240 x 135 frames
 R5    bench ``workload`` passes, ``block_cycles`` 16.00
-R6    bench ``resets`` and ``bist`` pass; four-state reset simulation not yet written
+R6    bench ``resets`` and ``bist`` pass; the four-state reset simulation finds
+      ``m_axis_tlast`` and ``m_axis_tuser`` unknown after reset (open)
 R7    placed netlist proved equal to the RTL with ``test_scan_en`` at 0
 R8    bench ``resets`` passes at core periods of 0.8, 0.9, 1.0, 1.13, 1.3 and 1.37 ns
 R9    bench ``bist`` passes
 R10   bench ``workload`` passes
-R11   floorplan check passes; sign-off grid and lvs in the first whole run
-R12   placed slack +38.7 ps at SS (runs, record 02)
+R11   floorplan check, sign-off grid, lvs and drc pass; static IR drop 3.87%
+      against 2.4% (open)
+R12   placed slack +38.7 ps at SS (run 02); sign-off setup slack +21.7 ps
+      (run 05)
 S1    bench ``bist`` passes
 S2    bench ``resets`` passes; closed gates are not visible at the ports, so a
       long idle stands in for them

@@ -17,13 +17,19 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 01   96e8e30   synthesis                   +0.014 e   n/a       n/a       n/a         n/a        n/a        16,065
 02   65df86a   detailed placement          +0.039     +0.313    0.000     +0.029      none       n/a        17,698
-03   cbd9cb2   mutants (RTL)               n/a        n/a       n/a       n/a         n/a        n/a        n/a
-04   cbd9cb2   GDS and sign-off            see record see record see record see record none       0 router   18,351
+03   743cb6f   mutants (RTL)               n/a        n/a       n/a       n/a         n/a        n/a        n/a
+04   743cb6f   GDS and sign-off            +0.029 w   w         0.000     +0.008 w    none       3 rules    11,524
+05   b60afe6   GDS and sign-off            +0.022 w   w         0.000     +0.007 w    none       0          11,518
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
-An ``e`` marks synthesis's own estimate of the layout. Placed figures use
-ideal clocks; figures after the clock tree use the propagated tree.
+An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
+worst over both clocks, all three modes and both corners as sign-off reports
+it. Placed figures use ideal clocks; figures after the clock tree use the
+propagated tree and extracted parasitics. Area from run 04 on is sign-off's
+standard-cell area without fill, taps and macros. ``runs/signoff.csv`` holds
+the figures of run 05, written by ``signoff run --record``.
 
-The layout picture ``lka_placed.png`` is made by ``make picture`` and
-reduced to 600 pixels wide with ImageMagick (``convert -resize 600x
--colors 64``).
+The layout pictures ``lka_placed.png`` (run 02) and ``lka_final.png`` (run
+05) are made by ``flow/picture.tcl`` (``make picture`` for the placed one,
+the same script on the final DEF for the routed one) and reduced to 600
+pixels wide with ImageMagick (``convert -resize 600x -colors 64``).

@@ -12,48 +12,54 @@ AXI4-Stream. The block is one flat level, `lka` (top module `lka_top`), in
 ASAP7 at a 1.0 GHz core clock and an 800 MHz fabric clock, with four SATD
 lanes and ten SRAM macros.
 
-![Placed layout of lka_top](runs/lka_placed.png)
+![Routed layout of lka_top](runs/lka_final.png)
 
-The picture is the placed layout of the run in `runs/02_placement.rst`
-(macros in green, the south-east keep-out in purple, the M8 and M9 strap
-pairs over the rows).
+The picture is the routed layout of run 05 (`runs/05_signoff.rst`): the
+macros in green along the data flow from the west pins eastward, the
+south-east keep-out hatched, and the M8 and M9 strap pairs over the core.
 
 ## Targets and results
 
 **The design is not signed off.** The table gives each target of the
 specification against the latest measured figure and the run that made it.
-All figures come from commit `65df86a` unless the row says otherwise.
+Sign-off figures come from the whole run 05 on the layout of commit
+`b60afe6`; the project's own checks ran on the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, full load | at most 16.0 core cycles a block | 16.00 | bench `workload`, sign-off `bench` |
-| Bench runs on the RTL | all pass | 11 of 11 pass | sign-off `bench` |
-| Mutants caught | 85% of 30, 70% of 20 in control | see `runs/03_mutants.rst` | sign-off `mutants` |
-| Synthesized cells | at most 102,000 (1.5 x 68,000) | 61,608 (15,045 flops) | `make synth`, `runs/01_first_synthesis.rst` |
-| Placed setup slack, SS, func, ideal clocks | no worse than -0.050 ns | +0.039 ns core, +0.313 ns fabric | `make report-place`, `runs/02_placement.rst` |
-| Placed netlist equal to the RTL | proved | EQUIVALENT | `make equivalence` |
-| Setup and hold in every mode, SS and FF with OCV | met | not yet judged | `runs/04_first_signoff.rst` |
-| SLVT share of cells | at most 25% | not yet measured | |
-| Static IR drop per rail at full-load power | at most 2.4% | not yet judged | |
-| Idle and quarter-load cell power against full load | at most 15% and 40% | not yet measured | |
-| Flops behind clock gates, one root gate per unit | at least 95% | not yet measured | |
-| No SRAM enabled in any cycle of the idle run | none | bench `idle` checks no record only | |
-| BIST passes on every macro, final netlist | pass | passes on the RTL (bench `bist`) | |
+| Throughput, full load | at most 16.0 core cycles a block | 16.00 | sign-off `bench`, run `workload` |
+| Setup and hold in `func`, `mbist` and `shift`, SS and FF, 5% OCV | met | met: +0.022 ns setup, +0.007 ns hold | sign-off `slack` |
+| SLVT share of cells | at most 25% | 3.89% | `make slvt` |
+| Static IR drop per rail at full-load power | at most 2.4% | **3.46% VDD, 3.87% VSS** | sign-off `ir` |
+| Cell power at idle against full load | at most 15% | 12.4% | `make power-ratio` |
+| Cell power at quarter load against full load | at most 40% | **55.1%** | `make power-ratio` |
+| Flops behind clock gates, one root gate per unit | at least 95%, one each | **92.91%**, one each | `make clock-gating` |
+| No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
+| BIST passes on every macro, final netlist | pass | pass | sign-off `gatesim`, run `bist` |
+| Synthesized cells | at most 102,000 | 61,598 | sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 in control | **76.7%**, 75% | sign-off `mutants` |
+| Lines and branches covered | at least 90% | 99.5% and 99.0% | sign-off `coverage` |
+| No unknown control output after reset | none | **m_axis_tlast, m_axis_tuser unknown** | `make reset-sim` |
+| Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
+| DRC, LVS, routing, grid | clean | clean | sign-off `drc`, `lvs`, `routing`, `grid` |
+
+Misses are in bold and stand in `signoff/pending` with their causes.
 
 ## State
 
 Closed: the specification and interface documents, the plan review table,
 the reference model, the full RTL at four lanes with all ten macros behind
-wrappers, the self-checking testbench with its eleven runs, constraints for
-the `func`, `mbist` and `shift` modes, the layout flow through routing and
-GDS, scan insertion with eight chains, the floorplan check, and CI through
-placement with equivalence and early sign-off.
+wrappers, the self-checking testbench with its eleven runs (99.5% of lines
+covered), constraints for the `func`, `mbist` and `shift` modes, the layout
+flow from synthesis to GDS with scan insertion and eight chains, timing in
+every mode and corner, DRC, LVS, the floorplan check, the project's own
+target checks, and CI through placement with equivalence and early
+sign-off.
 
-Open, each listed in `signoff/pending` with its figure: the mutant score,
-the whole sign-off run and its misses, the project's own target scripts
-(SLVT share, power ratios, clock-gated flop share, SRAM enables at idle,
-scan shift simulation, four-state reset simulation, BIST on the final
-netlist), coverage in CI and the RTL freeze.
+Open, each in `signoff/pending` with its figure and cause: static IR drop,
+the mutant score, the share of flops behind clock gates, quarter-load power,
+the unknown `m_axis_tlast` and `m_axis_tuser` after reset, and the RTL
+freeze, which waits for the RTL changes that these call for.
 
 ## Building and checking
 
