@@ -276,7 +276,7 @@ scan-shift:
 	    $(SIMULATE))
 
 scan-shift-fails:
-	$(call expect_fail,scan_shift_bad,python3 scripts/scan_shift.py tests/cases/scan_bad.v tests/cases/scan_bad.log \
+	$(call expect_fail,scan_shift_bad,python3 scripts/scan_shift.py tests/cases/scan_bad.v tests/cases/scan_bad_stitch.txt \
 	    $(CHECKS)/scan_bad $(SIMULATE))
 
 # Idle and quarter-load cell power against full load, at SS on the final
