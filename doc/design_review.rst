@@ -80,8 +80,8 @@ R2    bench ``workload`` and ``stalls`` pass
 R3    bench ``errors`` and ``fitter`` pass (first, equal and 29 distinct reports)
 R4    bench ``sizes`` passes with 1 x 1, 60 x 34 and 240 x 135 frames
 R5    bench ``workload`` passes, ``block_cycles`` 16.00
-R6    bench ``resets`` and ``bist`` pass; the four-state reset simulation finds
-      ``m_axis_tlast`` and ``m_axis_tuser`` unknown after reset (open)
+R6    bench ``resets`` and ``bist`` pass; the four-state reset simulation passes
+      since ``m_axis_tlast`` and ``m_axis_tuser`` got a reset
 R7    placed netlist proved equal to the RTL with ``test_scan_en`` at 0
 R8    bench ``resets`` passes at core periods of 0.8, 0.9, 1.0, 1.13, 1.3 and 1.37 ns
 R9    bench ``bist`` passes

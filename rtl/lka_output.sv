@@ -240,20 +240,35 @@ module lka_output (
         end
     end
 
+    // Data bits are valid only under m_axis_tvalid and keep no reset
     always_ff @(posedge clk_fab) begin
         if (load) begin
             if (abort_start) begin
                 m_axis_tdata <= {1'b1, fab_frame_type, fab_frame_stream, 8'd0, fab_frame_number};
+            end else if (abort_left != 2'd0) begin
+                m_axis_tdata <= 32'd0;
+            end else if (fifo_ready) begin
+                m_axis_tdata <= fifo_word[31:0];
+            end
+        end
+    end
+
+    // Record class and last beat, known from reset on
+    always_ff @(posedge clk_fab) begin
+        if (rst_fab) begin
+            m_axis_tuser <= '0;
+            m_axis_tlast <= 1'b0;
+            first_beat   <= 1'b0;
+        end else if (load) begin
+            if (abort_start) begin
                 m_axis_tuser <= CLASS_FRAME;
                 m_axis_tlast <= 1'b0;
                 first_beat   <= 1'b1;
             end else if (abort_left != 2'd0) begin
-                m_axis_tdata <= 32'd0;
                 m_axis_tuser <= CLASS_FRAME;
                 m_axis_tlast <= (abort_left == 2'd1);
                 first_beat   <= 1'b0;
             end else if (fifo_ready) begin
-                m_axis_tdata <= fifo_word[31:0];
                 m_axis_tuser <= fifo_word[34:33];
                 m_axis_tlast <= fifo_word[32];
                 first_beat   <= ~in_record;

@@ -58,3 +58,7 @@ the compute units' root gates stay open 83% of the time, because a block
 every 64 cycles leaves the pipeline little idle time between blocks.
 ``m_axis_tlast`` and ``m_axis_tuser`` have no reset and stay unknown while
 ``m_axis_tvalid`` is low. Each miss stands in signoff/pending.
+
+The four-state reset miss was mended after this run: the output register's
+class and last-beat bits now reset with the fabric domain, and the check
+reads no unknown sample on the RTL. The layout has not been rebuilt since.

@@ -39,7 +39,7 @@ Sign-off figures come from the whole run 05 on the layout of commit
 | Synthesized cells | at most 102,000 | 61,598 | sign-off `size` |
 | Mutants caught | 85% of 30, 70% of 20 in control | **76.7%**, 75% | sign-off `mutants` |
 | Lines and branches covered | at least 90% | 99.5% and 99.0% | sign-off `coverage` |
-| No unknown control output after reset | none | **m_axis_tlast, m_axis_tuser unknown** | `make reset-sim` |
+| No unknown control output after reset | none | none in 159 samples (RTL of the latest commit) | `make reset-sim` |
 | Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
 | DRC, LVS, routing, grid | clean | clean | sign-off `drc`, `lvs`, `routing`, `grid` |
 
@@ -58,8 +58,10 @@ sign-off.
 
 Open, each in `signoff/pending` with its figure and cause: static IR drop,
 the mutant score, the share of flops behind clock gates, quarter-load power,
-the unknown `m_axis_tlast` and `m_axis_tuser` after reset, and the RTL
-freeze, which waits for the RTL changes that these call for.
+and the RTL freeze, which waits for the RTL changes that these call for.
+The last commit gives `m_axis_tlast` and `m_axis_tuser` a reset, which the
+four-state reset simulation called for; its layout has not yet been rebuilt
+or signed off, so the sign-off figures above are those of `b60afe6`.
 
 ## Building and checking
 
