@@ -11,40 +11,13 @@ set quarter_limit_pct 40.0
 set annotated_min_pct 95.0
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set platform $::env(FLOW_HOME)/platforms/asap7
-set libs $platform/lib/NLDM
 
 # ----------------------------------------------------------------------------
 # Libraries, layout and parasitics at SS
 # ----------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_${version}.lib.gz
-    }
-    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
-    read_liberty $libs/$macro.lib
-}
-
-set design $::env(LKA_DB)
-if {[file extension $design] eq ".odb"} {
-    read_db $design
-} else {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
-        read_lef $platform/lef/$macro.lef
-    }
-    read_def $design
-}
-
-set core_period 1000
-set fab_period  1250
-source $root/constraints/lka_clocks.sdc
+set corner SS
+source $root/scripts/read_final.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(LKA_SPEF)
 
