@@ -66,10 +66,11 @@ set_design_rules -same_polarity
 # Units stay modules for the cell count and the unit prefix of every name
 set_keep_hierarchy -all -across -min_size 400
 
-# Leaf gates on register enables of 16 bits or more, which keeps the gates
-# to a few hundred. The root gates of the units are instantiated cells and
-# stay.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+# Leaf gates on register enables of 13 bits or more. Thirteen is the width of
+# control's drain registers, the largest set left ungated at 16, and keeps the
+# gates under a thousand. The root gates of the units are instantiated cells
+# and stay.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 13
 
 read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical *.u_cell]
