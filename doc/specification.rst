@@ -495,8 +495,28 @@ Each unit has one ``lka_icg`` at the root of its clock. A unit's enable is
 registered in control, and the gate is open in every cycle in which the unit
 has work, and also while its domain's synchronized reset is asserted and
 while BIST runs on its macros, so that every flop sees its reset and every
-macro its march. The enable registers reset to open. Synthesis adds leaf
-gates on register enables. Only the reset synchronizers, the crossing
+macro its march. The enable registers reset to open.
+
+The enables and the work that opens them are given in the following table.
+
+=============  ===================================  ==============================================================
+Enable         Gates                                Open, one cycle ahead, while
+=============  ===================================  ==============================================================
+``en_input``   input (core side)                    a block, command or row is pending or moving
+``en_compute`` prediction, decision                 a block is offered, taken or in flight to its record
+``en_lanes``   each lane                            neighbors are being built or wait for a load, jobs issue, or
+                                                    a lane holds a job (``lane_work_due`` or a lane's ``busy``)
+``en_backend`` fitter, predictor                    a back-end entry is queued or being served
+``en_output``  output (core side)                   a record is pending, in flight or being read
+``en_bist``    BIST                                 a march is requested, running or ending
+=============  ===================================  ==============================================================
+
+Every enable is open during reset, and every enable but ``en_output`` also
+during a march, since the output unit has no macro. The lanes have their own
+enable because a block spends about 22 of its 52 cycles in flight in them, so
+at a quarter of full load their clock runs about a third of the time, against
+four fifths for a gate shared with prediction and decision. Synthesis adds
+leaf gates on register enables of 13 bits or more. Only the reset synchronizers, the crossing
 pointers and synchronizers, the reset handshake, the enable registers and the
 control state machine are ungated, which keeps at least 95% of flops behind a
 gate. The gates' test enable is ``test_mode``, so every clock runs in shift.
@@ -681,6 +701,10 @@ Signal                   Bits  Meaning
 ``pipe_idle``            1     no block in prediction, lanes or decision, and
                                the above-mode staging word written back
 =======================  ====  ===============================================
+
+Prediction and the lanes also give control the terms of the lanes' clock
+enable: ``lane_work_due`` (neighbors being built or waiting for a load, or
+jobs issuing) and each lane's ``busy`` (a load or a job in its pipeline).
 
 Control to the back end (predictor, which calls the fitter), one entry at a
 time:

@@ -43,6 +43,8 @@ module lka_control #(
     input  logic [31:0]  frame_cost1,
     output logic [1:0]   ctx_clear,
     input  logic         pipe_idle,
+    input  logic         lane_work_due,
+    input  logic         lanes_busy,
 
     // back-end entries
     output logic         ev_valid,
@@ -86,6 +88,7 @@ module lka_control #(
     // root clock gate enables
     output logic         en_input,
     output logic         en_compute,
+    output logic         en_lanes,
     output logic         en_backend,
     output logic         en_output,
     output logic         en_bist
@@ -945,11 +948,14 @@ module lka_control #(
 
     // Each enable is set one cycle ahead of the work it covers. Reset sets
     // them all, so every gated flop sees the reset. All gates stay open
-    // through a march, including the cycle of valid_clear.
+    // through a march, including the cycle of valid_clear. The lanes' gate
+    // opens on neighbors being built, which comes at least one cycle before
+    // a load, and closes once the last result has left the lanes.
     always_ff @(posedge clk_core) begin
         if (rst_core) begin
             en_input   <= 1'b1;
             en_compute <= 1'b1;
+            en_lanes   <= 1'b1;
             en_backend <= 1'b1;
             en_output  <= 1'b1;
             en_bist    <= 1'b1;
@@ -958,6 +964,7 @@ module lka_control #(
                           (spacing != 4'd0) | fifo_pop | fifo_discard | ~pipe_idle;
             en_compute <= bist_active | (frame_open & blk_avail) | start_due | blk_valid_q |
                           flight_any | ~pipe_idle;
+            en_lanes   <= bist_active | lane_work_due | lanes_busy;
             en_backend <= bist_active | head_valid | ev_valid | ~be_idle | (settle != 2'd0);
             en_output  <= rec_pending | flight_any | ~pipe_idle | ev_valid | ~be_idle |
                           (settle != 2'd0) | read_busy;

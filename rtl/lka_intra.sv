@@ -33,6 +33,7 @@ module lka_intra #(
     output logic         lane_left_avail,
     output logic         job_valid,
     output logic [4:0]   job_cycle,
+    output logic         lane_work_due,
 
     // decision
     output logic         desc_valid,
@@ -426,6 +427,7 @@ module lka_intra #(
     // blocks follow each other without a gap. The lanes take the pixels of
     // the block once more in the next cycle, from the slot just loaded.
     assign lane_load       = load;
+    assign lane_work_due   = finish | neighbors_full | job_valid;
     assign lane_pixels     = buf_pixels[load ? load_slot : ~load_slot];
     assign lane_above      = neighbor_above;
     assign lane_left       = neighbor_left;

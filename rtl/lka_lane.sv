@@ -26,7 +26,10 @@ module lka_lane #(
 
     // result
     output logic         satd_valid,
-    output logic [12:0]  satd
+    output logic [12:0]  satd,
+
+    // work in the pipeline
+    output logic         busy
 );
 
     // ------------------------------------------------------------------------
@@ -614,5 +617,8 @@ module lka_lane #(
     always_ff @(posedge clk) begin
         satd <= total;
     end
+
+    // Pipeline occupancy
+    assign busy = load_late | s1_valid | s2_valid | s3_valid | s4_valid | satd_valid;
 
 endmodule

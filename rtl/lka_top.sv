@@ -78,6 +78,7 @@ module lka_top #(
 
     logic en_input;
     logic en_compute;
+    logic en_lanes;
     logic en_backend;
     logic en_output;
     logic en_bist;
@@ -181,6 +182,8 @@ module lka_top #(
     logic         lane_left_avail;
     logic         job_valid;
     logic [4:0]   job_cycle;
+    logic         lane_work_due;
+    logic [LANES-1:0] lane_busy;
 
     // lanes and prediction to decision
     logic [LANES-1:0]       satd_valid;
@@ -354,6 +357,7 @@ module lka_top #(
         .lane_left_avail      (lane_left_avail),
         .job_valid            (job_valid),
         .job_cycle            (job_cycle),
+        .lane_work_due        (lane_work_due),
         .desc_valid           (desc_valid),
         .desc_ctx             (desc_ctx),
         .desc_qp              (desc_qp),
@@ -380,7 +384,7 @@ module lka_top #(
 
         lka_icg u_icg (
             .clk         (clk_core),
-            .enable      (en_compute),
+            .enable      (en_lanes),
             .test_enable (test_mode),
             .gclk        (clk_lane)
         );
@@ -402,7 +406,8 @@ module lka_top #(
             .job_valid       (job_valid),
             .job_cycle       (job_cycle),
             .satd_valid      (satd_valid[i]),
-            .satd            (satd[i])
+            .satd            (satd[i]),
+            .busy            (lane_busy[i])
         );
     end
 
@@ -603,6 +608,8 @@ module lka_top #(
         .frame_cost1         (frame_cost1),
         .ctx_clear           (ctx_clear),
         .pipe_idle           (pipe_idle),
+        .lane_work_due       (lane_work_due),
+        .lanes_busy          (|lane_busy),
         .ev_valid            (ev_valid),
         .ev_ready            (ev_ready),
         .ev_kind             (ev_kind),
@@ -636,6 +643,7 @@ module lka_top #(
         .bist_fail           (bist_result),
         .en_input            (en_input),
         .en_compute          (en_compute),
+        .en_lanes            (en_lanes),
         .en_backend          (en_backend),
         .en_output           (en_output),
         .en_bist             (en_bist)
@@ -667,6 +675,18 @@ module lka_top #(
         .bist_waddr   (bist_waddr),
         .bist_wdata   (bist_wdata)
     );
+
+    // ------------------------------------------------------------------------
+    // Clock gate checks
+    // ------------------------------------------------------------------------
+
+    // A lane holding work, or about to take a load or a job, has its clock
+    property lanes_clocked_when_busy;
+        @(posedge clk_core) disable iff (rst_core !== 1'b0)
+            (|lane_busy | lane_load | job_valid) |-> en_lanes;
+    endproperty
+
+    assert property (lanes_clocked_when_busy);
 
     // ------------------------------------------------------------------------
     // Scan outputs
