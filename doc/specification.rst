@@ -552,8 +552,13 @@ Signals use M1 to M7, and M8 and M9 carry power.
 
 The layout follows the data flow from the west pins eastward. Macro pins lie
 on one edge, so R0 faces them west and MY faces them east, and every macro
-faces the logic that drives it. The regions are given in the following table
-(x and y in um from the core's south-west corner).
+faces the logic that drives it. Each macro is then moved by less than one
+track pitch, so that its pins are centred on M4 tracks and an M5 track
+crosses each pin a third of its width from the macro's side. The router
+then enters the pins along M4. The register file's pins are 0.144 um apart,
+and at other offsets the router's vias there broke the spacing rules. The
+regions are given in the following table (x and y in um from the core's
+south-west corner).
 
 ======================  =================================  =====================================================
 Region                  Place                              Contents
@@ -575,11 +580,13 @@ checkerboard, and the site inside the keep-out is dropped, which leaves 6
 VDD and 5 VSS bumps. M9 straps run in VDD and VSS pairs under every bump
 column and M8 straps in pairs under every bump row, and each bump lands only
 on its own net's strap, because a single strap under a checkerboard row
-would join both nets. Three more pairs run between each two, so the pairs
-repeat every 12.5 um from the core's west and south edges. The straps are 2
+would join both nets. Seven more pairs run between each two, so the pairs
+repeat every 6.25 um from the core's west and south edges. The straps are 2
 um wide, the widest that M8 and M9 allow, with 1 um between the two nets.
 M7 straps of 0.544 um lie under the M9 straps, and the M5 and M6 straps form
-the mesh below, with rails on M1 and M2. Vias join one layer pair at a time,
+the mesh below, with rails on M1 and M2. Over each macro, M6 straps run
+every 1.35 um, so that the macro's M4 supply pins reach M6 through many M5
+crossings and not through a few two-cut V5 arrays. Vias join one layer pair at a time,
 because stacked vias left M6 and M7 landing shapes wider than those layers
 allow. Every strap stops at the keep-out's edge.
 

@@ -7,14 +7,15 @@
 # and row indexes add up to an even number and VSS elsewhere. The site inside
 # the keep-out is dropped. Each bump column has an M9 strap pair and each
 # bump row an M8 strap pair, VDD to the west or south and VSS to the east or
-# north, and each bump lands only on its own net's strap. Three further pairs
-# run between each two, so the straps repeat at a quarter of the bump pitch.
+# north, and each bump lands only on its own net's strap. Seven further pairs
+# run between each two, so the straps repeat at an eighth of the bump pitch,
+# which leaves the 1 um that 2 um straps need between pairs.
 set bump_pitch  50.0
 set bump_first  25.0
 set bump_pad    16.0
 set strap_width 2.0
 set strap_gap   1.0
-set strap_pitch [expr {$bump_pitch / 4}]
+set strap_pitch [expr {$bump_pitch / 8}]
 
 # Strap centre offset from the bump's centre line, by net
 set strap_offset [dict create VDD [expr {-($strap_width + $strap_gap) / 2}] \

@@ -56,6 +56,19 @@ foreach row [$block getRows] {
 # Macros
 # ----------------------------------------------------------------------------
 
+# Pins on tracks: each macro moves by less than a track pitch, so that its
+# first signal pin is centred on an M4 track and an M5 track crosses it a
+# third of its width from the macro's side. The router then reaches every
+# pin along M4. With the M5 track at the pin's centre or just outside it,
+# it set vias whose M4 landings came too close to the register file's
+# supply stripes and blockage, and left 66 to 471 spacing faults there.
+set x_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set y_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set x_track_first [lindex $x_tracks 0]
+set x_track_step  [expr {[lindex $x_tracks 1] - $x_track_first}]
+set y_track_first [lindex $y_tracks 0]
+set y_track_step  [expr {[lindex $y_tracks 1] - $y_track_first}]
+
 set placed {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -78,6 +91,29 @@ foreach inst [$block getInsts] {
     if {$x + $width > $keepout_xmin && $y < $keepout_ymax} {
         utl::error FLW 902 "macro $name overlaps the keep-out"
     }
+
+    # Centre of the first signal pin, in the master and then in the die
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} break
+    }
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_width [expr {[$pin_box xMax] - [$pin_box xMin]}]
+    if {$orient eq "MY"} {
+        set pin_x [expr {[$master getWidth] - $pin_x - $pin_width / 6}]
+    } else {
+        set pin_x [expr {$pin_x + $pin_width / 6}]
+    }
+
+    set x_dbu [ord::microns_to_dbu $x]
+    set y_dbu [ord::microns_to_dbu $y]
+    set x_off [expr {($x_dbu + $pin_x - $x_track_first) % $x_track_step}]
+    set y_off [expr {($y_dbu + $pin_y - $y_track_first) % $y_track_step}]
+    set x_dbu [expr {$x_dbu - $x_off >= [$core xMin] ? $x_dbu - $x_off : $x_dbu + $x_track_step - $x_off}]
+    set y_dbu [expr {$y_dbu - $y_off >= [$core yMin] ? $y_dbu - $y_off : $y_dbu + $y_track_step - $y_off}]
+    set x [ord::dbu_to_microns $x_dbu]
+    set y [ord::dbu_to_microns $y_dbu]
 
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM

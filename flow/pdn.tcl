@@ -76,6 +76,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # ----------------------------------------------------------------------------
 
-# SRAM supply pins run on M4 under the M5 straps
+# SRAM supply pins run on M4 under the core's M5 straps. Over the macros
+# M6 straps run at a quarter of the core's pitch, because a macro reached M6
+# through thin M5 straps and a few two-cut V5 arrays, and the 64x28 macro
+# read 7 mV more drop than the cells beside it.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.384 -pitch 1.35 -offset 0.3 -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
