@@ -68,6 +68,7 @@
       "+test=quarter",
       "+test=idle",
       "+test=bist",
+      "+test=faults +memory_stuck=u_history3 +memory_upset=u_above_mode",
       "+test=resets",
       "+test=errors",
       "+test=stalls",

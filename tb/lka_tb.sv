@@ -86,6 +86,7 @@ module lka_tb;
     lka_scoreboard scoreboard;
     lka_random     random;
     lka_random     stall_rng;
+    lka_faults     faults;
     string         test_name;
     int            seed;
     int            errors = 0;
@@ -167,11 +168,13 @@ module lka_tb;
     // Accepted packets go to the model in stream order. A packet begun before
     // a core reset ended is cut by it, and the engine drops it to its tlast.
     // A march takes at least 2,560 accesses, and the parser must hold every
-    // packet behind an accepted BIST start until it ends.
+    // packet behind an accepted BIST start until it ends. The march's result
+    // is set by the memory faults of the run.
     lka_packet   in_packet;
     bit          in_open = 0;
     realtime     in_first = 0;
     int          packets_in = 0;
+    int          blocks_in = 0;
     realtime     march_start = -1.0;
 
     always @(posedge clk_fab) begin
@@ -193,9 +196,11 @@ module lka_tb;
                 if (in_first > core_cut) begin
                     model.packet(in_packet);
                     packets_in++;
+                    if (in_packet.user[0] == 2'd0 && in_packet.data.size() == 8) blocks_in++;
                     if (in_packet.user[0] == 2'd1 && in_packet.data.size() == 1 &&
                         in_packet.data[0][63:60] == 4'h4 && model.bist_status == 32'h3000) begin
                         march_start = $realtime;
+                        model.bist_status = faults.march(in_packet.data[0][9:0]);
                     end
                 end
                 in_open = 0;
@@ -415,17 +420,34 @@ module lka_tb;
         ready_percent = saved;
     endtask
 
+    // With m_axis_tready low the engine takes 29 blocks before the input
+    // stops: 16 in the block FIFO, 4 in prediction, lanes and decision, and 9
+    // block records at the output (8 in the record FIFO and one on the port).
+    localparam int HELD_BLOCKS = 29;
+
     // A frame sent with the output held until the engine has stopped
     task automatic held_frame(input string where, input int stream, input int number,
                               input int width, input int height);
         lka_picture picture;
+        int taken;
+        int expected;
 
         wait_quiet();
         hold_output();
         picture = new(random);
+        taken = blocks_in;
         stimulus.put_frame(stream, number, 1, 27, width, height, picture);
         wait_input_blocked();
         core_cycles(1000);
+
+        // blocks taken with the output held
+        taken = blocks_in - taken;
+        expected = (width * height < HELD_BLOCKS) ? width * height : HELD_BLOCKS;
+        if (taken != expected) begin
+            bench_error($sformatf("%s: %0d blocks taken with the output held, expected %0d",
+                                  where, taken, expected));
+        end
+
         release_output(where);
         wait_quiet();
     endtask
@@ -546,6 +568,7 @@ module lka_tb;
             "quarter":  test_quarter();
             "idle":     test_idle();
             "bist":     test_bist();
+            "faults":   test_faults();
             "resets":   test_resets();
             "errors":   test_errors();
             "stalls":   test_stalls();
@@ -680,6 +703,31 @@ module lka_tb;
         for (int k = 0; k < 6; k++) stimulus.put_window(2, k);
         stimulus.put_window(2, 31);
         wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Memory faults
+    // ------------------------------------------------------------------------
+
+    // Two full marches, the first failing on both faulty macros and the
+    // second on the stuck one alone, then a march without the stuck macro and
+    // one of it alone
+    task automatic test_faults();
+        foreach (faults.unknown[i]) bench_error($sformatf("no macro %s", faults.unknown[i]));
+        if (faults.stuck == '0 || faults.upset == '0 || faults.stuck == faults.upset) begin
+            bench_error("faults needs +memory_stuck and +memory_upset on two macros");
+            return;
+        end
+
+        stimulus.put_bist(10'h3FF);
+        stimulus.put_read(REG_BIST_STATUS);
+        stimulus.put_bist(10'h3FF);
+        stimulus.put_read(REG_BIST_STATUS);
+        stimulus.put_bist(~faults.stuck);
+        stimulus.put_read(REG_BIST_STATUS);
+        stimulus.put_bist(faults.stuck);
+        stimulus.put_read(REG_BIST_STATUS);
+        stimulus.put_read(REG_STATUS);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1423,6 +1471,7 @@ module lka_tb;
         random = new(seed * 32'h0001_0DCB + 7);
         stall_rng = new(seed * 32'h0019_660D + 13);
         model = new();
+        faults = new();
         scoreboard = new(model);
         stimulus = new();
         watchdog_ns = test_watchdog(test_name);

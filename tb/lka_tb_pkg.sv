@@ -215,6 +215,51 @@ package lka_tb_pkg;
     endclass
 
     // ------------------------------------------------------------------------
+    // Memory faults
+    // ------------------------------------------------------------------------
+
+    // The macro models take a stuck bit and a single upset from the command
+    // line (+memory_stuck=NAME, +memory_upset=NAME, NAME an instance of the
+    // BIST mask). The stuck bit fails every march that selects its macro.
+    // The upset is written by the first march that selects its macro, which
+    // fails, and is gone by the next.
+    class lka_faults;
+        logic [9:0] stuck;
+        logic [9:0] upset;
+        string      unknown [$];
+
+        function new();
+            string name;
+
+            stuck = '0;
+            upset = '0;
+            if ($value$plusargs("memory_stuck=%s", name)) stuck = macro_bit(name);
+            if ($value$plusargs("memory_upset=%s", name)) upset = macro_bit(name);
+        endfunction
+
+        function logic [9:0] macro_bit(input string name);
+            string macros [10] = '{"u_block_fifo", "u_above_row", "u_above_mode", "u_history0",
+                                   "u_history1", "u_history2", "u_history3", "u_sums",
+                                   "u_window", "u_trajectory"};
+
+            foreach (macros[i]) begin
+                if (macros[i] == name) return 10'(1) << i;
+            end
+            unknown.push_back(name);
+            return '0;
+        endfunction
+
+        // BIST_STATUS at the end of an accepted march
+        function logic [31:0] march(input logic [9:0] mask);
+            logic [9:0] failing;
+
+            failing = mask & (stuck | upset);
+            upset &= ~mask;
+            return (failing == '0) ? 32'h0000_3000 : {18'h0, 4'b1000, failing};
+        endfunction
+    endclass
+
+    // ------------------------------------------------------------------------
     // Scoreboard
     // ------------------------------------------------------------------------
 
