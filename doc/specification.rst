@@ -502,25 +502,37 @@ The enables and the work that opens them are given in the following table.
 =============  ===================================  ==============================================================
 Enable         Gates                                Open, one cycle ahead, while
 =============  ===================================  ==============================================================
-``en_input``   input (core side)                    a block, command or row is pending or moving
-``en_compute`` prediction, decision                 a block is offered, taken or in flight to its record
+``en_input``   input (core side)                    a block, command or row is pending or moving, or a block is in
+                                                    flight
+``en_intra``   prediction                           a block is offered or taken, prediction has work of its own
+                                                    (``busy``), or decision gives final modes or ends a block in
+                                                    the next cycle (``events_due``)
 ``en_lanes``   each lane                            neighbors are being built or wait for a load, jobs issue, or
                                                     a lane holds a job (``lane_work_due`` or a lane's ``busy``)
+``en_decide``  decision                             the lanes' enable is open, decision holds a descriptor or a
+                                                    record (``busy``), or a frame start clears a frame cost
 ``en_backend`` fitter, predictor                    a back-end entry is queued or being served
 ``en_output``  output (core side)                   a record is pending, in flight or being read
 ``en_bist``    BIST                                 a march is requested, running or ending
 =============  ===================================  ==============================================================
 
 Every enable is open during reset, and every enable but ``en_output`` also
-during a march, since the output unit has no macro. The lanes have their own
-enable because a block spends about 22 of its 52 cycles in flight in them, so
-at a quarter of full load their clock runs about a third of the time, against
-four fifths for a gate shared with prediction and decision. Synthesis adds
-leaf gates on register enables of 13 bits or more. Only the reset synchronizers, the crossing
-pointers and synchronizers, the reset handshake, the enable registers and the
-control state machine are ungated, which keeps at least 95% of flops behind a
-gate. The gates' test enable is ``test_mode``, so every clock runs in shift.
-Each SRAM is clocked from its unit's gated clock and is enabled only for an
+during a march, since the output unit has no macro. A block is in flight for
+about 52 cycles, of which it spends about 22 in the lanes, so one enable for
+prediction, lanes and decision would run their clocks four fifths of the
+time at a quarter of full load. With an enable each, prediction runs about
+56% of the time, the lanes 34% and decision 58%. Prediction's entry waits
+for its final modes without a clock, since decision announces them a cycle
+ahead. The top checks by assertion that prediction, each lane and decision
+are clocked whenever they hold or receive work.
+
+Synthesis adds leaf gates on register enables of 13 bits or more. The
+command FIFO's words run on ``clk_fab`` behind a gate of their own, open in
+a cycle with a push. Only the reset synchronizers, the crossing pointers and
+synchronizers, the reset handshake, the enable registers and the control
+state machine are ungated, which keeps at least 95% of flops behind a gate.
+The gates' test enable is ``test_mode``, so every clock runs in shift. Each
+SRAM is clocked from its unit's gated clock and is enabled only for an
 access.
 
 11 Scan
@@ -709,9 +721,10 @@ Signal                   Bits  Meaning
                                the above-mode staging word written back
 =======================  ====  ===============================================
 
-Prediction and the lanes also give control the terms of the lanes' clock
-enable: ``lane_work_due`` (neighbors being built or waiting for a load, or
-jobs issuing) and each lane's ``busy`` (a load or a job in its pipeline).
+Prediction, the lanes and decision also give control the terms of their
+clock enables: ``lane_work_due`` (neighbors being built or waiting for a
+load, or jobs issuing), each unit's ``busy`` and decision's ``events_due``
+(final modes or a block's end in the next cycle).
 
 Control to the back end (predictor, which calls the fitter), one entry at a
 time:

@@ -45,6 +45,10 @@ module lka_control #(
     input  logic         pipe_idle,
     input  logic         lane_work_due,
     input  logic         lanes_busy,
+    input  logic         decide_busy,
+    input  logic         intra_busy,
+    input  logic         decide_events_due,
+    input  logic         mode_valid,
 
     // back-end entries
     output logic         ev_valid,
@@ -87,8 +91,9 @@ module lka_control #(
 
     // root clock gate enables
     output logic         en_input,
-    output logic         en_compute,
+    output logic         en_intra,
     output logic         en_lanes,
+    output logic         en_decide,
     output logic         en_backend,
     output logic         en_output,
     output logic         en_bist
@@ -409,7 +414,7 @@ module lka_control #(
                        ~core_fab_reset_done & ~queue_full & ahead_clear & blk_avail &
                        (spacing == 4'd0) & ~blk_valid_q;
 
-    assign offer   = read_free & frame_open & en_compute;
+    assign offer   = read_free & frame_open & en_intra;
     assign discard = read_free & ~frame_open;
 
     assign blk_valid = blk_valid_q & link_ok;
@@ -948,23 +953,31 @@ module lka_control #(
 
     // Each enable is set one cycle ahead of the work it covers. Reset sets
     // them all, so every gated flop sees the reset. All gates stay open
-    // through a march, including the cycle of valid_clear. The lanes' gate
+    // through a march, including the cycle of valid_clear. Prediction's gate
+    // opens for an offered block and stays open while the unit has work of
+    // its own, and in the cycle before decision gives final modes or ends a
+    // block, so an entry waiting for its modes needs no clock. The lanes' gate
     // opens on neighbors being built, which comes at least one cycle before
-    // a load, and closes once the last result has left the lanes.
+    // a load, and closes once the last result has left the lanes. Decision
+    // opens with them, for the descriptor that follows a load and the
+    // results, and stays open while it holds a block or a record, and for a
+    // frame start, whose context clear follows apply_open by a cycle.
     always_ff @(posedge clk_core) begin
         if (rst_core) begin
             en_input   <= 1'b1;
-            en_compute <= 1'b1;
+            en_intra   <= 1'b1;
             en_lanes   <= 1'b1;
+            en_decide  <= 1'b1;
             en_backend <= 1'b1;
             en_output  <= 1'b1;
             en_bist    <= 1'b1;
         end else begin
             en_input   <= bist_active | blk_avail | cmd_valid | hold_valid | blk_valid_q |
                           (spacing != 4'd0) | fifo_pop | fifo_discard | ~pipe_idle;
-            en_compute <= bist_active | (frame_open & blk_avail) | start_due | blk_valid_q |
-                          flight_any | ~pipe_idle;
+            en_intra   <= bist_active | (frame_open & blk_avail) | start_due | offer | blk_valid_q |
+                          intra_busy | decide_events_due | mode_valid | blk_done;
             en_lanes   <= bist_active | lane_work_due | lanes_busy;
+            en_decide  <= bist_active | lane_work_due | lanes_busy | decide_busy | apply_open;
             en_backend <= bist_active | head_valid | ev_valid | ~be_idle | (settle != 2'd0);
             en_output  <= rec_pending | flight_any | ~pipe_idle | ev_valid | ~be_idle |
                           (settle != 2'd0) | read_busy;

@@ -36,7 +36,12 @@ module lka_decide #(
     output logic                   blk_done_ctx,
     output logic [31:0]            frame_cost0,
     output logic [31:0]            frame_cost1,
-    input  logic [1:0]             ctx_clear
+    input  logic [1:0]             ctx_clear,
+
+    // a block or record in the unit, and final modes or a block's end due in
+    // the next cycle
+    output logic                   busy,
+    output logic                   events_due
 );
 
     // ------------------------------------------------------------------------
@@ -638,6 +643,12 @@ module lka_decide #(
 
     assign frame_cost0 = {cost_high[0], shown_low[0]};
     assign frame_cost1 = {cost_high[1], shown_low[1]};
+
+    // Occupancy
+    // A descriptor is held from its block's load to its final modes, and a
+    // record from then until its cost is added.
+    assign busy       = (desc_count != 3'd0) | (queue_count != '0) | carry_valid;
+    assign events_due = step_valid | carry_valid;
 
     // ------------------------------------------------------------------------
     // Checks

@@ -49,7 +49,9 @@ module lka_input (
     input  logic [7:0]  bist_raddr,
     input  logic        bist_data,
     input  logic        bist_clear,
-    output logic        bist_fail
+    output logic        bist_fail,
+
+    input  logic        test_mode
 );
 
     logic        block_wen;
@@ -167,6 +169,17 @@ module lka_input (
         .bist_fail  (bist_fail)
     );
 
+    // The command words run on the free fabric clock, and synthesis infers no
+    // gate for them, so they have one of their own, open for a push
+    logic cmd_word_clk;
+
+    lka_icg u_icg_cmd_word (
+        .clk         (clk_fab),
+        .enable      (cmd_push),
+        .test_enable (test_mode),
+        .gclk        (cmd_word_clk)
+    );
+
     // Each command is a record of one word
     lka_async_fifo #(
         .WIDTH      (74),
@@ -175,7 +188,7 @@ module lka_input (
         .wclk       (clk_fab),
         .wrst       (rst_fab),
         .wclear     (fab_clear),
-        .word_clk   (clk_fab),
+        .word_clk   (cmd_word_clk),
         .word_write (cmd_push),
         .push       (cmd_push),
         .commit     (1'b1),

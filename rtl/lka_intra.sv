@@ -46,6 +46,7 @@ module lka_intra #(
     input  logic [5:0]   mode_bottom,
     input  logic         blk_done,
     output logic         pipe_idle,
+    output logic         busy,
 
     // BIST of u_above_row and u_above_mode
     input  logic         bist_sel_above_row,
@@ -665,6 +666,14 @@ module lka_intra #(
             pipe_idle   <= (outstanding_next == '0) & (queue_count == 3'd0) & (queue_next == 3'd0);
         end
     end
+
+    // Work in the unit, but for an entry waiting for its final modes. The
+    // final modes and the block's end are announced by decision a cycle
+    // ahead, so that wait needs no clock.
+    assign busy = (taken_count != 2'd0) | build_pending | finish | neighbors_full | job_valid |
+                  desc_valid | near_pending | far_pending | row_ce | (near_issued != 3'd0) |
+                  (far_issued != 3'd0) | prepare | (modes_state == MODES_WAIT) | mode_ce | mode_we |
+                  (mode_issued != 3'd0);
 
     // ------------------------------------------------------------------------
     // Checks

@@ -77,8 +77,9 @@ module lka_top #(
     // ------------------------------------------------------------------------
 
     logic en_input;
-    logic en_compute;
+    logic en_intra;
     logic en_lanes;
+    logic en_decide;
     logic en_backend;
     logic en_output;
     logic en_bist;
@@ -99,14 +100,14 @@ module lka_top #(
 
     lka_icg u_icg_intra (
         .clk         (clk_core),
-        .enable      (en_compute),
+        .enable      (en_intra),
         .test_enable (test_mode),
         .gclk        (clk_intra)
     );
 
     lka_icg u_icg_decide (
         .clk         (clk_core),
-        .enable      (en_compute),
+        .enable      (en_decide),
         .test_enable (test_mode),
         .gclk        (clk_decide)
     );
@@ -184,6 +185,9 @@ module lka_top #(
     logic [4:0]   job_cycle;
     logic         lane_work_due;
     logic [LANES-1:0] lane_busy;
+    logic         decide_busy;
+    logic         decide_events_due;
+    logic         intra_busy;
 
     // lanes and prediction to decision
     logic [LANES-1:0]       satd_valid;
@@ -325,7 +329,8 @@ module lka_top #(
         .bist_raddr       (bist_addr),
         .bist_data        (bist_data),
         .bist_clear       (bist_clear),
-        .bist_fail        (bist_fail[0])
+        .bist_fail        (bist_fail[0]),
+        .test_mode        (test_mode)
     );
 
     // ------------------------------------------------------------------------
@@ -368,6 +373,7 @@ module lka_top #(
         .mode_bottom          (mode_bottom),
         .blk_done             (blk_done),
         .pipe_idle            (pipe_idle),
+        .busy                 (intra_busy),
         .bist_sel_above_row   (bist_sel[1]),
         .bist_sel_above_mode  (bist_sel[2]),
         .bist_ce              (bist_ce),
@@ -433,7 +439,9 @@ module lka_top #(
         .blk_done_ctx    (blk_done_ctx),
         .frame_cost0     (frame_cost0),
         .frame_cost1     (frame_cost1),
-        .ctx_clear       (ctx_clear)
+        .ctx_clear       (ctx_clear),
+        .busy            (decide_busy),
+        .events_due      (decide_events_due)
     );
 
     // ------------------------------------------------------------------------
@@ -610,6 +618,10 @@ module lka_top #(
         .pipe_idle           (pipe_idle),
         .lane_work_due       (lane_work_due),
         .lanes_busy          (|lane_busy),
+        .decide_busy         (decide_busy),
+        .intra_busy          (intra_busy),
+        .decide_events_due   (decide_events_due),
+        .mode_valid          (mode_valid),
         .ev_valid            (ev_valid),
         .ev_ready            (ev_ready),
         .ev_kind             (ev_kind),
@@ -642,8 +654,9 @@ module lka_top #(
         .bist_done           (bist_done),
         .bist_fail           (bist_result),
         .en_input            (en_input),
-        .en_compute          (en_compute),
+        .en_intra            (en_intra),
         .en_lanes            (en_lanes),
+        .en_decide           (en_decide),
         .en_backend          (en_backend),
         .en_output           (en_output),
         .en_bist             (en_bist)
@@ -686,7 +699,23 @@ module lka_top #(
             (|lane_busy | lane_load | job_valid) |-> en_lanes;
     endproperty
 
+    // So does decision holding a block or record, receiving a descriptor or
+    // a result, or clearing a frame cost
+    property decide_clocked_when_busy;
+        @(posedge clk_core) disable iff (rst_core !== 1'b0)
+            (decide_busy | desc_valid | (|satd_valid) | (|ctx_clear) | blk_done) |-> en_decide;
+    endproperty
+
+    // And prediction with work of its own, taking a block or a row, or
+    // receiving final modes or a block's end
+    property intra_clocked_when_busy;
+        @(posedge clk_core) disable iff (rst_core !== 1'b0)
+            (intra_busy | (blk_valid & blk_ready) | row_valid | mode_valid | blk_done) |-> en_intra;
+    endproperty
+
     assert property (lanes_clocked_when_busy);
+    assert property (decide_clocked_when_busy);
+    assert property (intra_clocked_when_busy);
 
     // ------------------------------------------------------------------------
     // Scan outputs

@@ -103,7 +103,10 @@ module control_tb;
     logic         bist_done;
     logic [9:0]   bist_fail;
     logic         en_input;
-    logic         en_compute;
+    logic         en_intra;
+    logic         en_lanes;
+    logic         en_decide;
+    logic         compute_busy;
     logic         en_backend;
     logic         en_output;
     logic         en_bist;
@@ -139,6 +142,12 @@ module control_tb;
         .frame_cost1         (frame_cost[1]),
         .ctx_clear           (ctx_clear),
         .pipe_idle           (pipe_idle),
+        .lane_work_due       (1'b0),
+        .lanes_busy          (1'b0),
+        .decide_busy         (compute_busy),
+        .intra_busy          (compute_busy),
+        .decide_events_due   (1'b0),
+        .mode_valid          (1'b0),
         .ev_valid            (ev_valid),
         .ev_ready            (ev_ready),
         .ev_kind             (ev_kind),
@@ -171,14 +180,18 @@ module control_tb;
         .bist_done           (bist_done),
         .bist_fail           (bist_fail),
         .en_input            (en_input),
-        .en_compute          (en_compute),
+        .en_intra            (en_intra),
+        .en_lanes            (en_lanes),
+        .en_decide           (en_decide),
         .en_backend          (en_backend),
         .en_output           (en_output),
         .en_bist             (en_bist)
     );
 
     // Every stand-in runs on its unit's gated clock, so an enable that is
-    // late loses a handshake and the checks below see it.
+    // late loses a handshake and the checks below see it. The compute
+    // stand-in takes the place of prediction and decision, and runs while
+    // either enable is open; the lanes are not modelled.
     logic clk_input;
     logic clk_compute;
     logic clk_backend;
@@ -186,7 +199,7 @@ module control_tb;
     logic clk_bist;
 
     lka_icg u_gate_input (.clk(clk_core), .enable(en_input), .test_enable(1'b0), .gclk(clk_input));
-    lka_icg u_gate_compute (.clk(clk_core), .enable(en_compute), .test_enable(1'b0), .gclk(clk_compute));
+    lka_icg u_gate_compute (.clk(clk_core), .enable(en_intra | en_decide), .test_enable(1'b0), .gclk(clk_compute));
     lka_icg u_gate_backend (.clk(clk_core), .enable(en_backend), .test_enable(1'b0), .gclk(clk_backend));
     lka_icg u_gate_output (.clk(clk_core), .enable(en_output), .test_enable(1'b0), .gclk(clk_output));
     lka_icg u_gate_bist (.clk(clk_core), .enable(en_bist), .test_enable(1'b0), .gclk(clk_bist));
@@ -717,6 +730,12 @@ module control_tb;
 
     assign blk_ready = (ready_wait == 0) && !stall_compute;
 
+    // Work held by the stand-in, which keeps its clock enabled
+    always_comb begin
+        compute_busy = (pipeline.size() != 0) || (ready_wait != 0) || (idle_tail != 0) ||
+                       blk_done || !pipe_idle || (clear_late != 2'b00);
+    end
+
     always @(posedge clk_compute) begin
         if (rst_core) begin
             pipeline.delete();
@@ -997,17 +1016,17 @@ module control_tb;
     // Enable checks
     // ------------------------------------------------------------------------
 
-    logic en_compute_before = 1'b0;
+    logic en_intra_before   = 1'b0;
     logic blk_valid_before  = 1'b0;
     int   compute_closed    = 0;
     int   input_closed      = 0;
     int   reset_cycles      = 0;
 
     always @(posedge clk_core) begin
-        en_compute_before <= en_compute;
+        en_intra_before   <= en_intra;
         blk_valid_before  <= blk_valid;
 
-        if (!en_compute) begin
+        if (!en_intra) begin
             compute_closed <= compute_closed + 1;
         end
 
@@ -1018,20 +1037,25 @@ module control_tb;
         if (rst_core) begin
             reset_cycles <= reset_cycles + 1;
 
-            if ((reset_cycles > 0) && !(en_input && en_compute && en_backend && en_output && en_bist)) begin
+            if ((reset_cycles > 0) && !(en_input && en_intra && en_lanes && en_decide && en_backend && en_output && en_bist)) begin
                 $display("ERROR: cycle %0d: a gate enable is low in reset", cycle);
                 errors++;
             end
         end else begin
             reset_cycles <= 0;
 
-            if (blk_valid && !blk_valid_before && !en_compute_before) begin
-                $display("ERROR: cycle %0d: block offered before the compute gate was open", cycle);
+            if (blk_valid && !blk_valid_before && !en_intra_before) begin
+                $display("ERROR: cycle %0d: block offered before the prediction gate was open", cycle);
                 errors++;
             end
 
-            if ((blk_valid || (ctx_clear != 2'b00)) && !en_compute) begin
-                $display("ERROR: cycle %0d: compute work with its gate closed", cycle);
+            if (blk_valid && !en_intra) begin
+                $display("ERROR: cycle %0d: block offered with the prediction gate closed", cycle);
+                errors++;
+            end
+
+            if ((ctx_clear != 2'b00) && !en_decide) begin
+                $display("ERROR: cycle %0d: frame cost cleared with the decision gate closed", cycle);
                 errors++;
             end
 
@@ -1050,7 +1074,7 @@ module control_tb;
                 errors++;
             end
 
-            if ((bist_start || bist_busy || bist_done) && !(en_bist && en_input && en_compute && en_backend)) begin
+            if ((bist_start || bist_busy || bist_done) && !(en_bist && en_input && en_intra && en_lanes && en_decide && en_backend)) begin
                 $display("ERROR: cycle %0d: march with a gate closed", cycle);
                 errors++;
             end
@@ -1137,9 +1161,9 @@ module control_tb;
         // With nothing queued every gate closes
         repeat (5) @(posedge clk_core);
 
-        if (en_input || en_compute || en_backend || en_output || en_bist) begin
-            $display("ERROR: %s: gates open while idle (%b%b%b%b%b)", name,
-                     en_input, en_compute, en_backend, en_output, en_bist);
+        if (en_input || en_intra || en_lanes || en_decide || en_backend || en_output || en_bist) begin
+            $display("ERROR: %s: gates open while idle (%b%b%b%b%b%b%b)", name,
+                     en_input, en_intra, en_lanes, en_decide, en_backend, en_output, en_bist);
             errors++;
         end
 
@@ -1161,7 +1185,7 @@ module control_tb;
         if ($isunknown({cmd_ready, fifo_pop, fifo_discard, parser_release, blk_valid, blk_ctx, ctx_clear,
                         ev_valid, valid_clear, crec_valid, crec_last, crec_class, bist_start, bist_mask,
                         default_slope, default_intercept, default_qp, denom_min, drain,
-                        en_input, en_compute, en_backend, en_output, en_bist})) begin
+                        en_input, en_intra, en_lanes, en_decide, en_backend, en_output, en_bist})) begin
             $display("ERROR: a control output is unknown after reset");
             errors++;
         end
