@@ -41,7 +41,7 @@ define when_changed
 	fi
 endef
 
-.PHONY: all ci unit synth floorplan place cts route finish equivalence early check-floorplan \
+.PHONY: all ci unit synth floorplan place cts route finish views signoff equivalence early check-floorplan \
         check-floorplan-fails report-place picture power-sources clean \
         do-synth do-floorplan do-place do-cts do-route do-finish do-equivalence
 
@@ -141,6 +141,33 @@ finish: route
 
 do-finish:
 	$(FLOW) do-finish do-gds
+
+# Hand-off views: GDS, netlist, SPEF and SDC of the final layout, its
+# abstract LEF, and a Liberty view at SS and at FF
+VIEWS := $(BUILD)/views
+
+views: finish
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
+	for corner in SS FF; do \
+	    LKA_ODB=$(RESULTS)/6_final.odb LKA_SPEF=$(RESULTS)/6_final.spef LKA_CORNER=$$corner LKA_OUT=$(VIEWS) \
+	        $(LAYOUT_SHELL) flow/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEWS)
+
+# ----------------------------------------------------------------------------
+# Sign-off: every result from the sources to GDS, the whole sign-off run with
+# its figures recorded in runs/signoff.csv, and the own target checks with
+# their bad cases. The verdict of each is kept, and any failure fails the
+# target after all have run.
+# ----------------------------------------------------------------------------
+
+signoff: finish views
+	@status=0; \
+	signoff run signoff/lka.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -k targets targets-fails || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks
