@@ -36,6 +36,7 @@ work.mkdir(parents=True, exist_ok=True)
 # Built again only when the command changes or a source is newer
 sources = [Path(args.netlist), work / "cells.v"]
 sources += [ROOT / "sim" / f"{model}.sv" for model in OWN_CELLS + MACROS]
+sources += [ROOT / "sim/lka_memory_fault.sv"]
 sources += [ROOT / path for path in BENCH]
 build = args.builder + ["--binary", "--timing", "-j", str(THREADS), "--threads", "1",
                         "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique",

@@ -137,16 +137,16 @@ sources.VSS = [
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["sim/lka_memory_fault.sv", "sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["sim/lka_memory_fault.sv", "sim/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+model = ["sim/lka_memory_fault.sv", "sim/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x28"
-model = ["sim/fakeram7_64x28.sv"]
+model = ["sim/lka_memory_fault.sv", "sim/fakeram7_64x28.sv"]

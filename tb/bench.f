@@ -3,6 +3,7 @@
 // Sources of the top-level testbench and its models
 // ----------------------------------------------------------------------------
 
+sim/lka_memory_fault.sv
 sim/fakeram_256x64.sv
 sim/fakeram_256x128.sv
 sim/fakeram7_64x28.sv

@@ -4,6 +4,7 @@
 // ----------------------------------------------------------------------------
 
 --timescale 1ns/1ps
+sim/lka_memory_fault.sv
 sim/fakeram_256x64.sv
 sim/fakeram_256x128.sv
 sim/fakeram7_64x28.sv

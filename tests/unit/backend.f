@@ -1,5 +1,6 @@
 --timescale 1ns/1ps
 sim/ICGx1_ASAP7_75t_R.sv
+sim/lka_memory_fault.sv
 sim/fakeram_256x64.sv
 sim/fakeram_256x128.sv
 rtl/lka_icg.sv

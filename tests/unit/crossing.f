@@ -3,6 +3,7 @@
 // Files of the crossing unit testbench
 // ----------------------------------------------------------------------------
 sim/ICGx1_ASAP7_75t_R.sv
+sim/lka_memory_fault.sv
 sim/fakeregfile_128x64.sv
 rtl/lka_icg.sv
 rtl/lka_sync.sv
