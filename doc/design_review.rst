@@ -13,7 +13,8 @@ Enkoping-LKA design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it step by
 step and reported only faults that they could show with a failing case. A
-second reading of the plan added the cases S1 to S6. Every fault was fixed
+second reading of the plan added the cases S1 to S6, and the review of the
+separate clock enables of prediction, lanes and decision added S7 to S9. Every fault was fixed
 in the Enkoping-LKA specification before its unit was written. The last
 column names the bench run, unit test or flow run that covers the case, and
 its state is given in section 3.
@@ -64,6 +65,13 @@ S5    A 16-bit window slot cannot hold cost, type and pending,  medium    Slot o
       and a late report pairs with the wrong frame                        reports 32 or more frames back dropped and counted               (late reports, 33rd pending frame)
 S6    A report near a frame end changes the frame's record      medium    Frame ends, reports, reads and register accesses are executed    bench run ``stalls``
       depending on stalls                                                 one at a time in stream order
+S7    Prediction's gate closes while its entry waits for final  high      Decision announces final modes and a block's end a cycle ahead   top assertion ``intra_clocked_when_busy``
+      modes, so the mode write-back and the block's end are               (``events_due``), which opens ``en_intra``                       in every bench run
+      lost
+S8    A frame start clears a context's cost while decision's    high      ``en_decide`` opens on ``apply_open``, a cycle before            top assertion ``decide_clocked_when_busy``;
+      gate is closed, and the new frame adds to the old cost              ``ctx_clear``                                                    bench runs ``contexts``, ``workload``
+S9    A lane's gate closes with a job in its pipeline, and the  high      Each lane's ``busy`` covers its load and all pipeline stages;    top assertion ``lanes_clocked_when_busy``;
+      block's last results never reach decision                           ``lane_work_due`` opens the gate before a load                   bench runs ``quarter``, ``workload``
 ====  ========================================================  ========  ===============================================================  ==========================================
 
 3 State
