@@ -42,7 +42,7 @@ define when_changed
 endef
 
 .PHONY: all ci unit synth floorplan place cts route finish views signoff equivalence early check-floorplan \
-        check-floorplan-fails report-place picture power-sources clean \
+        check-floorplan-fails report-place picture picture-final power-sources clean \
         do-synth do-floorplan do-place do-cts do-route do-finish do-equivalence
 
 all: place
@@ -206,6 +206,11 @@ check-floorplan-fails:
 picture: place
 	LKA_DEF=$(PLACED)/lka_top.def LKA_PICTURE=$(CURDIR)/$(PLACED)/lka_top.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl > $(PLACED)/picture.log 2>&1
+
+# Routed layout from the final GDS, signal layers only
+picture-final: finish
+	python3 flow/picture_gds.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    $(RESULTS)/6_final.png
 
 # Feed points for sign-off, from the bumps of the placed die
 power-sources: place

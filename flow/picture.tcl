@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Environment: LKA_DEF (layout), LKA_PICTURE (PNG to write). Runs in
-# openroad without -gui, with QT_QPA_PLATFORM=offscreen.
+# openroad without -gui, with QT_QPA_PLATFORM=offscreen, where the display
+# controls cannot be set, so the picture shows every layer.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -15,8 +16,4 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28}
 }
 read_def $::env(LKA_DEF)
 
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
 save_image -width 1200 $::env(LKA_PICTURE)
