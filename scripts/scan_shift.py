@@ -13,7 +13,7 @@ from pathlib import Path
 from cell_models import OWN_CELLS, write_cell_models
 
 ROOT = Path(__file__).resolve().parent.parent
-SIM_MODELS = OWN_CELLS + ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"]
+SIM_MODELS = OWN_CELLS + ["lka_memory_fault", "fakeram_256x64", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"]
 WINDOW = 512
 
 parser = argparse.ArgumentParser()
