@@ -77,27 +77,29 @@ S9    A lane's gate closes with a job in its pipeline, and the  high      Each l
 3 State
 =======
 
-The state of each covering test at commit ``b60afe6`` is given in the
-following table. The bench runs are those of the sign-off bench check.
+The state of each covering test in the ``make signoff`` run at commit
+``47ec1e5`` (run 07) is given in the following table. The bench runs are
+those of the sign-off bench check.
 
 ====  =========================================================================
 ID    State
 ====  =========================================================================
-R1    model tests pass; bench ``bist`` passes on the RTL and on both netlists
+R1    model tests pass; bench ``bist`` and ``faults`` pass on the RTL and on both
+      netlists
 R2    bench ``workload`` and ``stalls`` pass
 R3    bench ``errors`` and ``fitter`` pass (first, equal and 29 distinct reports)
 R4    bench ``sizes`` passes with 1 x 1, 60 x 34 and 240 x 135 frames
 R5    bench ``workload`` passes, ``block_cycles`` 16.00
-R6    bench ``resets`` and ``bist`` pass; the four-state reset simulation passes
-      since ``m_axis_tlast`` and ``m_axis_tuser`` got a reset
+R6    bench ``resets`` and ``bist`` pass; the four-state reset simulation reads no
+      unknown control output
 R7    placed netlist proved equal to the RTL with ``test_scan_en`` at 0
 R8    bench ``resets`` passes at core periods of 0.8, 0.9, 1.0, 1.13, 1.3 and 1.37 ns
 R9    bench ``bist`` passes
 R10   bench ``workload`` passes
-R11   floorplan check, sign-off grid, lvs and drc pass; static IR drop 3.87%
-      against 2.4% (open)
-R12   placed slack +38.7 ps at SS (run 02); sign-off setup slack +21.7 ps
-      (run 05)
+R11   floorplan check, sign-off grid, lvs and drc pass; static IR drop 1.80%
+      (VDD) and 1.70% (VSS) against 2.4%
+R12   placed slack +38.7 ps at SS (run 02); sign-off setup slack +37.6 ps
+      (run 07)
 S1    bench ``bist`` passes
 S2    bench ``resets`` passes; closed gates are not visible at the ports, so a
       long idle stands in for them
@@ -105,4 +107,7 @@ S3    bench ``errors`` passes
 S4    bench ``resets`` passes
 S5    bench ``errors`` and ``fitter`` pass
 S6    bench ``stalls`` passes under four output stall patterns
+S7    no assertion fires in any bench run; fails with ``events_due`` left out
+S8    no assertion fires in any bench run; fails with ``apply_open`` left out
+S9    no assertion fires in any bench run; fails with ``lanes_busy`` left out
 ====  =========================================================================

@@ -14,54 +14,62 @@ lanes and ten SRAM macros.
 
 ![Routed layout of lka_top](runs/lka_final.png)
 
-The picture is the routed layout of run 05 (`runs/05_signoff.rst`): the
-macros in green along the data flow from the west pins eastward, the
-south-east keep-out hatched, and the M8 and M9 strap pairs over the core.
+The picture is the routed layout of run 07 (`runs/07_signoff.rst`), signal
+layers M3 to M7 of the final GDS (`make picture-final`): the ten macros
+show as striped blocks by their pins and the straps over them, the
+south-east keep-out is empty, and the lanes' dense routing fills the west
+and middle of the core.
 
 ## Targets and results
 
-**The design is not signed off.** The table gives each target of the
-specification against the latest measured figure and the run that made it.
-Sign-off figures come from the whole run 05 on the layout of commit
-`b60afe6`; the project's own checks ran on the same layout.
+**The design is signed off.** The whole sign-off run of `make signoff`, from
+a clean checkout of commit `47ec1e5` (run 07), ended `SIGNOFF PASS` with
+nothing pending, and every own target check passed. The table gives each
+target of the specification against the figure of that run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput, full load | at most 16.0 core cycles a block | 16.00 | sign-off `bench`, run `workload` |
-| Setup and hold in `func`, `mbist` and `shift`, SS and FF, 5% OCV | met | met: +0.022 ns setup, +0.007 ns hold | sign-off `slack` |
-| SLVT share of cells | at most 25% | 3.89% | `make slvt` |
-| Static IR drop per rail at full-load power | at most 2.4% | **3.46% VDD, 3.87% VSS** | sign-off `ir` |
-| Cell power at idle against full load | at most 15% | 12.4% | `make power-ratio` |
-| Cell power at quarter load against full load | at most 40% | **55.1%** | `make power-ratio` |
-| Flops behind clock gates, one root gate per unit | at least 95%, one each | **92.91%**, one each | `make clock-gating` |
+| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.038 ns setup, +0.008 ns hold | sign-off `slack` |
+| SLVT share of cells | at most 25% | 3.67% | `make slvt` |
+| Static IR drop per rail at full-load power | at most 2.4% | 1.80% VDD, 1.70% VSS | sign-off `ir` |
+| Cell power at idle against full load | at most 15% | 8.15% | `make power-ratio` |
+| Cell power at quarter load against full load | at most 40% | 39.13% | `make power-ratio` |
+| Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.65%, one each | `make clock-gating` |
 | No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
-| BIST passes on every macro, final netlist | pass | pass | sign-off `gatesim`, run `bist` |
-| Synthesized cells | at most 102,000 | 61,598 | sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 in control | **76.7%**, 75% | sign-off `mutants` |
-| Lines and branches covered | at least 90% | 99.5% and 99.0% | sign-off `coverage` |
-| No unknown control output after reset | none | none in 159 samples (RTL of the latest commit) | `make reset-sim` |
+| BIST passes on every macro, final netlist | pass | pass, runs `bist` and `faults` | sign-off `gatesim` |
+| Synthesized cells | at most 102,000 | 57,694 | sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `mutants` |
+| Lines and branches covered | at least 90% | 99.57% and 99.12% | sign-off `coverage` |
+| No unknown control output after reset | none | none in 159 samples | `make reset-sim` |
 | Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
 | DRC, LVS, routing, grid | clean | clean | sign-off `drc`, `lvs`, `routing`, `grid` |
 
-Misses are in bold and stand in `signoff/pending` with their causes.
-
 ## State
 
-Closed: the specification and interface documents, the plan review table,
-the reference model, the full RTL at four lanes with all ten macros behind
-wrappers, the self-checking testbench with its eleven runs (99.5% of lines
-covered), constraints for the `func`, `mbist` and `shift` modes, the layout
-flow from synthesis to GDS with scan insertion and eight chains, timing in
-every mode and corner, DRC, LVS, the floorplan check, the project's own
-target checks, and CI through placement with equivalence and early
-sign-off.
+Closed: the specification and interface documents, the plan review table
+(R1 to R12, S1 to S9), the reference model, the full RTL at four lanes with
+all ten macros behind wrappers, the self-checking testbench with its twelve
+runs, constraints for the `func`, `mbist` and `shift` modes, the layout flow
+from synthesis to GDS with scan insertion and eight chains, the hand-off
+views, timing in every mode and corner, static IR drop, DRC, LVS, the
+floorplan check, the project's own target checks, and CI through placement
+with equivalence and early sign-off. The RTL is frozen at commit `62a003b`;
+the frozen die is 209.250 x 161.460 um and the core 207.090 x 159.300 um.
+An RTL change now needs a reason from a report, a review or a failing test.
 
-Open, each in `signoff/pending` with its figure and cause: static IR drop,
-the mutant score, the share of flops behind clock gates, quarter-load power,
-and the RTL freeze, which waits for the RTL changes that these call for.
-The last commit gives `m_axis_tlast` and `m_axis_tuser` a reset, which the
-four-state reset simulation called for; its layout has not yet been rebuilt
-or signed off, so the sign-off figures above are those of `b60afe6`.
+Open and weak points, none of which fails a check:
+
+- Quarter-load cell power meets its 40% with less than one point to spare.
+- The sign-off DRC deck ran on 72 of the die's 357 windows, drawn at random,
+  and leaves out 14 rules that stock blocks break too.
+- The macros have typical timing views and Liberty power only, so slack at
+  the macros and the IR drop are estimates.
+- Four mutants survive that change no output; no proof of that finished.
+- `lka_lane.sv` and `lka_fitter.sv` repeat similar blocks that could be
+  shared, which would need a new verification pass after the freeze.
+- Four small hand-written `.def` and `.spef` files in `tests/cases` are the
+  bad inputs of the floorplan, clock-tree and power checks.
 
 ## Building and checking
 
@@ -74,7 +82,7 @@ committed.
 | Command | What it does |
 |---|---|
 | `make unit` | unit benches of every unit and the model's own tests |
-| `signoff run signoff/lka.toml --only lock,design,bench,mutants` | the bench on the RTL and the mutant score |
+| `signoff run signoff/lka.toml --only lock,design,bench,mutants,coverage` | the bench on the RTL, the mutant score and coverage |
 | `make synth` | synthesis, with cells counted by unit |
 | `make place` | floorplan, power grid, scan, placement and placed views |
 | `make report-place` | placed timing at SS in `func` and congestion |
@@ -82,6 +90,8 @@ committed.
 | `make early` | sign-off constraints and taps on the placed layout |
 | `make check-floorplan check-floorplan-fails` | floorplan and scan targets, and the check failing on a bad input |
 | `make finish` | clock tree, routing and the final DEF and GDS |
+| `make views` | hand-off views: GDS, netlist, SPEF, SDC, abstract LEF, Liberty at SS and FF |
+| `make picture-final` | picture of the routed layout from the final GDS |
 | `make slvt` | SLVT share of the standard cells in the final netlist |
 | `make clock-gating` | flops behind clock gates and the root gate of each unit, on the final database |
 | `make clock-tree` | insertion delay and skew of each clock at SS and FF, and utilization, on the final layout |
@@ -91,6 +101,7 @@ committed.
 | `make power-ratio` | idle and quarter-load cell power against full load, at SS on the final layout |
 | `make targets targets-fails` | all seven of the above, and each failing on its bad input in `tests/cases/` |
 | `signoff run signoff/lka.toml` | the whole sign-off |
+| `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks |
 | `bash .ci/run` | the landing checks |
 
 A stage is redone only when the content of its inputs changes.
