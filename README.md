@@ -110,7 +110,7 @@ A stage is redone only when the content of its inputs changes.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | RTL, one module a file |
 | `sim/` | simulation models of the macros and of the two kit cells in the RTL |
 | `model/` | reference model |
