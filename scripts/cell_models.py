@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # cell_models.py
-# Kit cell models in every threshold flavour
+# Cell and macro models of the netlist simulations
 # ----------------------------------------------------------------------------
 
 import os
@@ -15,6 +15,9 @@ FLAVOURS = ["R", "L", "SL"]
 
 # Cells that every simulation takes from sim/
 OWN_CELLS = ["ICGx1_ASAP7_75t_R"]
+
+# Macro models in sim/, after the fault module that each instantiates
+MACRO_MODELS = ["lka_memory_fault", "fakeram_256x64", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"]
 
 
 def write_cell_models(path):

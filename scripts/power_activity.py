@@ -12,10 +12,9 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from cell_models import OWN_CELLS, write_cell_models
+from cell_models import MACRO_MODELS, OWN_CELLS, write_cell_models
 
 ROOT = Path(__file__).resolve().parent.parent
-MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"]
 BENCH = ["model/lka_model_pkg.sv", "tb/lka_tb_pkg.sv", "tb/lka_tb.sv", "tests/power/activity_dump.sv"]
 THREADS = 4
 
@@ -35,8 +34,7 @@ work.mkdir(parents=True, exist_ok=True)
 
 # Built again only when the command changes or a source is newer
 sources = [Path(args.netlist), work / "cells.v"]
-sources += [ROOT / "sim" / f"{model}.sv" for model in OWN_CELLS + MACROS]
-sources += [ROOT / "sim/lka_memory_fault.sv"]
+sources += [ROOT / "sim" / f"{model}.sv" for model in OWN_CELLS + MACRO_MODELS]
 sources += [ROOT / path for path in BENCH]
 build = args.builder + ["--binary", "--timing", "-j", str(THREADS), "--threads", "1",
                         "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique",

@@ -5,19 +5,10 @@
 
 # Sourced with corner set (SS or FF); reads LKA_DB (.odb or .def) and
 # LKA_SPEF, and times both clocks propagated at their functional periods.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set libs $platform/lib/NLDM
-set macros {fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28}
+source [file join [file dirname [info script]] read_libraries.tcl]
 
-foreach vt {RVT LVT SLVT} {
-    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $libs/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${version}.lib.gz
-    }
-    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macros {
-    read_liberty $libs/$macro.lib
-}
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28}
 
 set design $::env(LKA_DB)
 if {[file extension $design] eq ".odb"} {

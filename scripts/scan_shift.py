@@ -10,10 +10,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-from cell_models import OWN_CELLS, write_cell_models
+from cell_models import MACRO_MODELS, OWN_CELLS, write_cell_models
 
 ROOT = Path(__file__).resolve().parent.parent
-SIM_MODELS = OWN_CELLS + ["lka_memory_fault", "fakeram_256x64", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"]
 WINDOW = 512
 
 parser = argparse.ArgumentParser()
@@ -54,7 +53,7 @@ if not expected:
 # pattern has crossed it
 write_cell_models(work / "cells.v")
 sources = [args.netlist, str(work / "cells.v")]
-sources += [str(ROOT / "sim" / f"{model}.sv") for model in SIM_MODELS]
+sources += [str(ROOT / "sim" / f"{model}.sv") for model in OWN_CELLS + MACRO_MODELS]
 sources += [str(ROOT / "tests/scan/scan_shift_tb.sv")]
 cycles = max(length for _, length in expected.values()) + WINDOW
 command = args.simulator + ["--timescale", "1ns/1ps"] + sources + ["--top", "lka_scan_tb", f"+cycles={cycles}"]
