@@ -95,3 +95,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_block_cycles"
 max    = 16.0
+
+# Frozen outline: 53% starting utilization at 1.3:1 gives a die of
+# 209.250 x 161.460 um
+[[goal]]
+figure = "die_area_um2"
+max    = 33786
