@@ -223,14 +223,14 @@ power-sources: place
 
 .PHONY: targets targets-fails slvt slvt-fails clock-gating clock-gating-fails clock-tree \
         clock-tree-fails reset-sim reset-sim-fails idle-sram idle-sram-fails scan-shift \
-        scan-shift-fails power-ratio power-ratio-fails
+        scan-shift-fails power-ratio power-ratio-fails macro-rates macro-rates-fails
 
 CHECKS        := $(BUILD)/targets
 CHECK_THREADS := 4
 STITCH_LOG    := $(BUILD)/orfs/logs/asap7/lka/base/3_1_place_gp_skip_io.log
 
 # These read the results of the flow and never run its stages
-TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio
+TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio macro-rates
 
 $(TARGET_CHECKS) $(addsuffix -fails,$(TARGET_CHECKS)): override THREADS = $(CHECK_THREADS)
 
@@ -326,6 +326,15 @@ power-ratio:
 power-ratio-fails:
 	$(call expect_fail,power_ratio_bad,env LKA_DB=tests/cases/clock_tree_bad.def LKA_SPEF=tests/cases/clock_tree_bad.spef \
 	    LKA_ACTIVITY=tests/cases/power_bad LKA_SCOPE=lka_tb/dut $(LAYOUT_SHELL) scripts/power_ratio.tcl)
+
+# SRAM enable rates in the workload against the macro power of the IR
+# analysis, on the RTL
+macro-rates:
+	$(call run_check,macro_rates,python3 scripts/macro_rates.py signoff/lka.toml $(CHECKS)/rates $(SIMULATE))
+
+macro-rates-fails:
+	$(call expect_fail,macro_rates_bad,python3 scripts/macro_rates.py tests/cases/macro_rates_bad.toml \
+	    $(CHECKS)/rates_bad $(SIMULATE))
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/place $(BUILD)/equivalence $(STAMPS) $(CHECKS)

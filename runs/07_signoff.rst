@@ -37,7 +37,7 @@ Hold slack, worst               +0.008 ns (``func``, FF)
 Clock skew, latency (SS)        0.060 ns, 0.349 ns
 Port register skew              0.015 ns
 Static IR drop                  1.80% VDD (11.3 mV), 1.70% VSS
-Power, workload (TT)            32.6 mW, of which macros 20.5 mW
+Power, workload (SS)            32.6 mW, of which macros 20.5 mW
 Synthesized cells               57,694
 Placed cells (fill, taps)       69,137
 Utilization                     55.0%

@@ -85,6 +85,19 @@ foreach run {idle quarter workload} {
     }
 }
 
+# The whole workload run, drain and held frames included, as sign-off's power
+# check simulates it. It is shown beside the window at load and not judged.
+set file [file join $::env(LKA_ACTIVITY) workload.from_reset.saif]
+if {[file exists $file]} {
+    read_saif -scope $::env(LKA_SCOPE) $file
+    lassign [cell_power] cells sequential combinational clock leakage macros
+    puts [format "%-10s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %9.1f%%" "whole run" $cells $sequential \
+        $combinational $clock $leakage $macros [annotated_pct]]
+    lappend figures whole_run_cell_power_mw [format %.3f $cells]
+} else {
+    puts "whole run: no activity file, not shown"
+}
+
 puts "\nRoot gates open, share of clock edges passed"
 puts [format "%-28s %10s %10s %10s" gate idle quarter workload]
 if {[info exists gate_open]} {

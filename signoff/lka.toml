@@ -131,6 +131,18 @@ sources.VSS = [
     ["M9", 176.5, 131.4],
 ]
 
+# SRAM power for IR analysis: the specified power at one access per core
+# cycle (3 mW for 256x64 and 64x28, 5 mW for 256x128, 2 mW for the FIFO),
+# times the highest enable rate of the kind's instances in the workload at
+# load, as scripts/macro_rates.py measures it. Rates per core cycle: FIFO
+# 0.9957 (both ports), above row 0.1089 (highest 256x64; trajectory 0.0711,
+# window 0.0491, history 0.0050 and 0), above mode 0.0337, sums 0.0075.
+# Sign-off adds these to the power that the macros' Liberty states.
+macro_mw.fakeram_256x64     = 0.327
+macro_mw.fakeram7_64x28     = 0.102
+macro_mw.fakeram_256x128    = 0.038
+macro_mw.fakeregfile_128x64 = 1.992
+
 # ----------------------------------------------------------------------------
 # Macros and their simulation models
 # ----------------------------------------------------------------------------
