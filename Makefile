@@ -142,19 +142,46 @@ finish: route
 do-finish:
 	$(FLOW) do-finish do-gds
 
-# Hand-off views: GDS, netlist, SPEF and SDC of the final layout, its
-# abstract LEF, and a Liberty view at SS and at FF
-VIEWS := $(BUILD)/views
+# Hand-off views: GDS, netlist and SPEF of the final layout, its abstract
+# LEF, an SDC for each mode, and a Liberty view for each mode at SS and at
+# FF. mbist gets no Liberty view, because its port arcs equal those of func.
+# Each view is written in a session of its own, and the abstract and the
+# SDCs are checked as they are written.
+VIEWS       := $(BUILD)/views
+SDC_MODES   := func mbist shift
+LIB_MODES   := func shift
+VIEW_LAYOUT  = LKA_ODB=$(RESULTS)/6_final.odb LKA_SPEF=$(RESULTS)/6_final.spef LKA_OUT=$(VIEWS)
+
+.PHONY: views-commit
 
 views: finish
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
-	for corner in SS FF; do \
-	    LKA_ODB=$(RESULTS)/6_final.odb LKA_SPEF=$(RESULTS)/6_final.spef LKA_CORNER=$$corner LKA_OUT=$(VIEWS) \
-	        $(LAYOUT_SHELL) flow/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
-	        || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	@$(VIEW_LAYOUT) $(LAYOUT_SHELL) flow/write_abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
+	    || { tail -5 $(VIEWS)/logs/abstract.log; exit 1; }
+	@python3 scripts/check_abstract.py $(VIEWS)/lka_top.lef $(RESULTS)/6_final.def > $(VIEWS)/logs/check_abstract.log; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(VIEWS)/logs/check_abstract.log; exit $$status
+	@for mode in $(SDC_MODES); do \
+	    for view in sdc readback; do \
+	        $(VIEW_LAYOUT) LKA_VIEW=$$view LKA_MODE=$$mode $(LAYOUT_SHELL) flow/write_views.tcl \
+	            > $(VIEWS)/logs/$${view}_$$mode.log 2>&1 || { tail -5 $(VIEWS)/logs/$${view}_$$mode.log; exit 1; }; \
+	    done; \
+	    grep '^PASS' $(VIEWS)/logs/readback_$$mode.log; \
+	done
+	@for mode in $(LIB_MODES); do \
+	    for corner in SS FF; do \
+	        $(VIEW_LAYOUT) LKA_VIEW=liberty LKA_MODE=$$mode LKA_CORNER=$$corner $(LAYOUT_SHELL) flow/write_views.tcl \
+	            > $(VIEWS)/logs/liberty_$${mode}_$$corner.log 2>&1 \
+	            || { tail -5 $(VIEWS)/logs/liberty_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
 	@ls $(VIEWS)
+
+# The abstract and the Liberty views go to views/ for the chip only on
+# request. Sign-off compares them with the ones just built.
+views-commit: views
+	mkdir -p views && rm -f views/*.lef views/*.lib
+	cp $(VIEWS)/lka_top.lef $(VIEWS)/lka_top_*.lib views/
 
 # ----------------------------------------------------------------------------
 # Sign-off: every result from the sources to GDS, the whole sign-off run with
@@ -223,14 +250,16 @@ power-sources: place
 
 .PHONY: targets targets-fails slvt slvt-fails clock-gating clock-gating-fails clock-tree \
         clock-tree-fails reset-sim reset-sim-fails idle-sram idle-sram-fails scan-shift \
-        scan-shift-fails power-ratio power-ratio-fails macro-rates macro-rates-fails
+        scan-shift-fails power-ratio power-ratio-fails macro-rates macro-rates-fails check-abstract \
+        check-abstract-fails
 
 CHECKS        := $(BUILD)/targets
 CHECK_THREADS := 4
 STITCH_LOG    := $(BUILD)/orfs/logs/asap7/lka/base/3_1_place_gp_skip_io.log
 
 # These read the results of the flow and never run its stages
-TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio macro-rates
+TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio macro-rates \
+                check-abstract
 
 $(TARGET_CHECKS) $(addsuffix -fails,$(TARGET_CHECKS)): override THREADS = $(CHECK_THREADS)
 
@@ -335,6 +364,13 @@ macro-rates:
 macro-rates-fails:
 	$(call expect_fail,macro_rates_bad,python3 scripts/macro_rates.py tests/cases/macro_rates_bad.toml \
 	    $(CHECKS)/rates_bad $(SIMULATE))
+
+# Keep-out, supply pins and signal pins of the abstract LEF
+check-abstract:
+	$(call run_check,check_abstract,python3 scripts/check_abstract.py $(VIEWS)/lka_top.lef $(RESULTS)/6_final.def)
+
+check-abstract-fails:
+	$(call expect_fail,check_abstract_bad,python3 scripts/check_abstract.py tests/cases/abstract_bad.lef 0)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/place $(BUILD)/equivalence $(STAMPS) $(CHECKS)

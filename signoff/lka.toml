@@ -162,3 +162,15 @@ model = ["sim/lka_memory_fault.sv", "sim/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["sim/lka_memory_fault.sv", "sim/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
