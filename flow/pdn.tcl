@@ -44,10 +44,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The pattern is stepped back to the first pair inside the core, so the
 # west and south strips also have straps; the first layout's pairs began
 # under the first bump column and row, and the cells west of it showed three
-# times the drop of the rest.
-set pair_start [expr {$bump_first - ($strap_width + $strap_gap) / 2 - $strap_width / 2}]
-set x_offset [expr {fmod($pair_start - $core_xmin, $strap_pitch)}]
-set y_offset [expr {fmod($pair_start - $core_ymin, $strap_pitch)}]
+# times the drop of the rest. An offset places a strap's centre line.
+set pair_centre [expr {$bump_first + [dict get $strap_offset VDD]}]
+set x_offset [expr {fmod($pair_centre - $core_xmin, $strap_pitch)}]
+set y_offset [expr {fmod($pair_centre - $core_ymin, $strap_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
     -offset $x_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
@@ -59,7 +59,7 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pit
 # limit, and V6 cuts closer than 45 nm.
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$strap_width + $strap_gap - $m7_width}] \
-    -pitch $strap_pitch -offset [expr {$x_offset + ($strap_width - $m7_width) / 2}] -starts_with POWER
+    -pitch $strap_pitch -offset $x_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
