@@ -41,7 +41,8 @@ define when_changed
 	fi
 endef
 
-.PHONY: all ci unit synth floorplan place cts route finish views signoff equivalence early check-floorplan \
+.PHONY: all ci unit synth floorplan place cts route finish views signoff drc-draws equivalence early \
+        check-floorplan \
         check-floorplan-fails report-place picture picture-final power-sources clean \
         do-synth do-floorplan do-place do-cts do-route do-finish do-equivalence
 
@@ -195,6 +196,18 @@ signoff: finish views
 	signoff run signoff/lka.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k targets targets-fails || status=1; \
 	exit $$status
+
+# The deck's check on further random draws of windows, side by side, and the
+# windows that the draws covered
+DRC_SEEDS := 1 2 3 4
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+drc-draws: finish
+	@echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P 4 -I SEED sh -c \
+	    'signoff run signoff/lka.toml --only drc --seed SEED -j 2 --out $(BUILD)/signoff_drc_SEED \
+	        > $(BUILD)/signoff_drc_SEED.log 2>&1; grep -E "^(PASS|FAIL) +drc" $(BUILD)/signoff_drc_SEED.log \
+	        | sed "s/^/seed SEED: /"; grep -q "^PASS  drc" $(BUILD)/signoff_drc_SEED.log'
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py $(addprefix $(BUILD)/signoff_drc_,$(DRC_SEEDS))
 
 # ----------------------------------------------------------------------------
 # Checks
