@@ -18,6 +18,10 @@ FLOW_TOOLS = OPENROAD_EXE=/usr/local/bin/laypnr
 EQUIVALENCE        = tools/eqcheck.sh
 EQUIVALENCE_INPUTS = tools/eqcheck.sh tools/eqcheck_job.yaml tools/tools.mk
 
+# Mutant proofs: tools/eqcheck_mutant.sh WORK_DIR PATCH SDC THREADS RTL_FILES..
+# exits 0 on a proof, 1 on a difference found, and otherwise with no answer
+EQUIVALENCE_MUTANT = tools/eqcheck_mutant.sh
+
 # Simulation: $(SIMULATE) -f FILES.f --top TOP; exits non-zero on a failed
 # check or assertion
 SIMULATE = poppy sim --threads 2
