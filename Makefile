@@ -221,6 +221,28 @@ do-equivalence:
 	$(EQUIVALENCE) $(BUILD)/equivalence $(PLACED)/lka_top.v $(BUILD)/synth/stages $(THREADS) $(RTL_FILES) \
 	    > $(BUILD)/equivalence.log 2>&1; status=$$?; tail -1 $(BUILD)/equivalence.log; exit $$status
 
+# Surviving mutants that change no output, each patched into a copy of the
+# RTL and proved against the RTL. The caught mutant must end with a
+# difference found (exit 1), and not with no answer.
+EQUIVALENT_MUTANTS := 19_scan_out_enable
+CAUGHT_MUTANT      := 29_abort_start
+MUTANT_WORK        ?= $(BUILD)/mutant_equivalence
+
+.PHONY: mutant-equivalence
+
+mutant-equivalence:
+	@for mutant in $(EQUIVALENT_MUTANTS); do \
+	    $(EQUIVALENCE_MUTANT) $(MUTANT_WORK)/$$mutant tests/mutants/$$mutant.patch constraints/lka_flow.sdc \
+	        $(THREADS) $(RTL_FILES) || { echo "$$mutant: not proved"; exit 1; }; \
+	done
+	@$(EQUIVALENCE_MUTANT) $(MUTANT_WORK)/$(CAUGHT_MUTANT) tests/mutants/$(CAUGHT_MUTANT).patch \
+	    constraints/lka_flow.sdc $(THREADS) $(RTL_FILES); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "$(CAUGHT_MUTANT): a difference found, as it must"; \
+	else \
+	    echo "$(CAUGHT_MUTANT): ended with exit $$status, not with a difference"; exit 1; \
+	fi
+
 # Constraints and taps in every mode, on the placed layout
 early: place
 	signoff run signoff/lka.toml -j $(THREADS) --early $(PLACED)/lka_top.def
