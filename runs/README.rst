@@ -22,6 +22,7 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 05   b60afe6   GDS and sign-off            +0.022 w   w         0.000     +0.007 w    none       0          11,518
 06   62a003b   GDS, IR, own checks         n/a        n/a       n/a       n/a         none       n/a        n/a
 07   47ec1e5   make signoff, clean clone   +0.038 w   w         0.000     +0.008 w    none       0          11,317
+08   0667f36   release, clean clone        +0.025 w   w         0.000     +0.007 w    none       0          11,365
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
 An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
@@ -30,11 +31,11 @@ it. Placed figures use ideal clocks; figures after the clock tree use the
 propagated tree and extracted parasitics. Area from run 04 on is sign-off's
 standard-cell area without fill, taps and macros. Run 06 judged each
 layout by the ``ir`` check, the router and the own checks alone.
-``runs/signoff.csv`` holds the figures of run 07, written by ``signoff run
---record``.
+``runs/signoff.csv`` holds the figures of run 08, written by ``signoff run
+--record`` in ``make signoff``.
 
 The layout pictures are ``lka_placed.png`` (run 02, ``make picture``, from
-the placed DEF by ``flow/picture.tcl``) and ``lka_final.png`` (run 07,
+the placed DEF by ``flow/picture.tcl``) and ``lka_final.png`` (run 08,
 ``make picture-final``, signal layers of the final GDS by
 ``flow/picture_gds.py``), each reduced to 600 pixels wide with ImageMagick
 (``convert -resize 600x -colors 64``).

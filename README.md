@@ -14,36 +14,71 @@ lanes and ten SRAM macros.
 
 ![Routed layout of lka_top](runs/lka_final.png)
 
-The picture is the routed layout of run 07 (`runs/07_signoff.rst`), signal
-layers M3 to M7 of the final GDS (`make picture-final`): the ten macros
-show as striped blocks by their pins and the straps over them, the
-south-east keep-out is empty, and the lanes' dense routing fills the west
-and middle of the core.
+The picture is the routed layout of the release run, run 08
+(`runs/08_release.rst`), signal layers M3 to M7 of the final GDS
+(`make picture-final`): the ten macros show as striped blocks by their pins
+and the straps over them, the south-east keep-out is empty, and the lanes'
+dense routing fills the west and middle of the core.
+
+## Release 1.0
+
+Release 1.0 is commit `0667f36`. Run 08 signs it off: `make signoff` from a
+clean checkout of that commit ended `SIGNOFF PASS` with nothing pending, and
+`signoff run signoff/lka.toml --release` on the same build ended
+`SIGNOFF PASS` too. Every own target check passed and failed on its bad
+input. The RTL is frozen at commit `62a003b`.
+
+The hand-off views are built by `make views` into `build/views`: the GDS,
+the netlist, the SPEF, one resolved SDC for each mode (`func`, `mbist`,
+`shift`), the abstract LEF and Liberty views of `func` and `shift` at SS and
+FF. The abstract and the Liberty views are also committed in `views/` (`make
+views-commit`), and sign-off's `rebuilt` check holds them equal to the
+build. `doc/integration.rst` describes the views, the outline and keep-out,
+power, clocks, resets, the memory BIST and scan.
+
+What stays open or unchecked in release 1.0:
+
+- The SRAM macros have typical timing views and Liberty power only. Slack at
+  the macros, power and IR drop are estimates, although the IR analysis adds
+  the specified SRAM power at the measured enable rates.
+- The sign-off DRC deck judged 72 of the die's 357 windows in run 08. With
+  four more random draws on the same layout (`make drc-draws`), 192 windows
+  were judged, all without a marker, and the other 165 by no draw. Markers
+  of the 14 or 15 rules that stock blocks break too are not judged.
+- Mutants 6 and 26 change no output by reasoning, but their proofs gave no
+  answer. Mutant 25 changes only when records leave after a fabric reset,
+  which the specification leaves free, so no test of the specification can
+  catch it and no proof can hold. Mutant 19 is proved.
+- Quarter-load cell power meets its 40% with less than one point to spare.
 
 ## Targets and results
 
-**The design is signed off.** The whole sign-off run of `make signoff`, from
-a clean checkout of commit `47ec1e5` (run 07), ended `SIGNOFF PASS` with
-nothing pending, and every own target check passed. The table gives each
-target of the specification against the figure of that run.
+The table gives each target of the specification against the figure of run
+08, from a clean checkout of commit `0667f36`.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput, full load | at most 16.0 core cycles a block | 16.00 | sign-off `bench`, run `workload` |
-| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.038 ns setup, +0.008 ns hold | sign-off `slack` |
-| SLVT share of cells | at most 25% | 3.67% | `make slvt` |
-| Static IR drop per rail at full-load power | at most 2.4% | 1.80% VDD, 1.70% VSS | sign-off `ir` |
-| Cell power at idle against full load | at most 15% | 8.15% | `make power-ratio` |
-| Cell power at quarter load against full load | at most 40% | 39.13% | `make power-ratio` |
+| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.025 ns setup, +0.007 ns hold | sign-off `slack` |
+| SLVT share of cells | at most 25% | 5.79% | `make slvt` |
+| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 1.89% VDD, 1.89% VSS | sign-off `ir` |
+| Cell power at idle against full load | at most 15% | 9.15% | `make power-ratio` |
+| Cell power at quarter load against full load | at most 40% | 39.47% | `make power-ratio` |
 | Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.65%, one each | `make clock-gating` |
 | No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
+| SRAM power for IR covers the measured enable rates | every kind | every kind | `make macro-rates` |
 | BIST passes on every macro, final netlist | pass | pass, runs `bist` and `faults` | sign-off `gatesim` |
 | Synthesized cells | at most 102,000 | 57,694 | sign-off `size` |
+| Die area of the frozen outline | at most 33,786 um2 | 33,785.5 um2 | sign-off `goals` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `mutants` |
 | Lines and branches covered | at least 90% | 99.57% and 99.12% | sign-off `coverage` |
 | No unknown control output after reset | none | none in 159 samples | `make reset-sim` |
 | Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
+| Abstract keeps the keep-out free, supplies on M9 | pass | pass | `make check-abstract` |
 | DRC, LVS, routing, grid | clean | clean | sign-off `drc`, `lvs`, `routing`, `grid` |
+
+Power at SS in the workload is 37.0 mW, of which 24.9 mW is macro
+power with the specified SRAM power added (`doc/integration.rst`, section 3).
 
 ## State
 
@@ -52,20 +87,15 @@ Closed: the specification and interface documents, the plan review table
 all ten macros behind wrappers, the self-checking testbench with its twelve
 runs, constraints for the `func`, `mbist` and `shift` modes, the layout flow
 from synthesis to GDS with scan insertion and eight chains, the hand-off
-views, timing in every mode and corner, static IR drop, DRC, LVS, the
-floorplan check, the project's own target checks, and CI through placement
-with equivalence and early sign-off. The RTL is frozen at commit `62a003b`;
-the frozen die is 209.250 x 161.460 um and the core 207.090 x 159.300 um.
-An RTL change now needs a reason from a report, a review or a failing test.
+views, timing in every mode and corner, static IR drop at the specified SRAM
+power, DRC, LVS, the floorplan check, the project's own target checks, CI
+through placement with equivalence and early sign-off, and release 1.0. The
+RTL is frozen at commit `62a003b`; the frozen die is 209.250 x 161.460 um
+and the core 207.090 x 159.300 um.
 
-Open and weak points, none of which fails a check:
+Weak points besides those listed under the release, none of which fails a
+check:
 
-- Quarter-load cell power meets its 40% with less than one point to spare.
-- The sign-off DRC deck ran on 72 of the die's 357 windows, drawn at random,
-  and leaves out 14 rules that stock blocks break too.
-- The macros have typical timing views and Liberty power only, so slack at
-  the macros and the IR drop are estimates.
-- Four mutants survive that change no output; no proof of that finished.
 - `lka_lane.sv` and `lka_fitter.sv` repeat similar blocks that could be
   shared, which would need a new verification pass after the freeze.
 - Four small hand-written `.def` and `.spef` files in `tests/cases` are the
@@ -90,7 +120,8 @@ committed.
 | `make early` | sign-off constraints and taps on the placed layout |
 | `make check-floorplan check-floorplan-fails` | floorplan and scan targets, and the check failing on a bad input |
 | `make finish` | clock tree, routing and the final DEF and GDS |
-| `make views` | hand-off views: GDS, netlist, SPEF, SDC, abstract LEF, Liberty at SS and FF |
+| `make views` | hand-off views: GDS, netlist, SPEF, an SDC per mode, abstract LEF, Liberty per mode at SS and FF |
+| `make views-commit` | the abstract and Liberty views copied into `views/` for the chip |
 | `make picture-final` | picture of the routed layout from the final GDS |
 | `make slvt` | SLVT share of the standard cells in the final netlist |
 | `make clock-gating` | flops behind clock gates and the root gate of each unit, on the final database |
@@ -99,9 +130,13 @@ committed.
 | `make idle-sram` | SRAM enables over 6,000 idle core cycles, on the RTL |
 | `make scan-shift` | a pattern shifted through all eight chains of the final netlist |
 | `make power-ratio` | idle and quarter-load cell power against full load, at SS on the final layout |
-| `make targets targets-fails` | all seven of the above, and each failing on its bad input in `tests/cases/` |
+| `make macro-rates` | SRAM enable rates in the workload against the SRAM power of the IR analysis |
+| `make check-abstract` | keep-out, supply pins and signal pins of the abstract LEF |
+| `make targets targets-fails` | all nine of the above, and each failing on its bad input in `tests/cases/` |
+| `make mutant-equivalence` | proof of surviving mutant 19 against the RTL, and a caught mutant ending with a difference |
 | `signoff run signoff/lka.toml` | the whole sign-off |
 | `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks |
+| `make drc-draws` | the sign-off DRC deck on four more random window draws, and a map of the windows covered |
 | `bash .ci/run` | the landing checks |
 
 A stage is redone only when the content of its inputs changes.
@@ -115,10 +150,11 @@ A stage is redone only when the content of its inputs changes.
 | `sim/` | simulation models of the macros and of the two kit cells in the RTL |
 | `model/` | reference model |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | unit benches, model tests, the reset, idle, scan and activity benches, and the bad cases of the checks |
+| `tests/` | unit benches, model tests, the reset, idle, scan, activity and SRAM access benches, mutant patches, and the bad cases of the checks |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout settings and hooks |
 | `scripts/` | floorplan check and the checks of the targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records, layout picture |
+| `views/` | abstract LEF and Liberty views for the chip, generated by `make views-commit` |
 | `tools/` | tool include, synthesis script, equivalence job, tool versions |
