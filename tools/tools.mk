@@ -16,7 +16,7 @@ FLOW_TOOLS = OPENROAD_EXE=/usr/local/bin/laypnr
 # Equivalence: tools/eqcheck.sh WORK_DIR NETLIST STAGES THREADS RTL_FILES..
 # The script ends with the checker's verdict and passes only on exit code 0.
 EQUIVALENCE        = tools/eqcheck.sh
-EQUIVALENCE_INPUTS = tools/eqcheck.sh tools/eqcheck_job.yaml tools/tools.mk
+EQUIVALENCE_INPUTS = tools/eqcheck.sh tools/eqcheck_libraries.sh tools/eqcheck_job.yaml tools/tools.mk
 
 # Mutant proofs: tools/eqcheck_mutant.sh WORK_DIR PATCH SDC THREADS RTL_FILES..
 # exits 0 on a proof, 1 on a difference found, and otherwise with no answer
