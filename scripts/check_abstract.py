@@ -164,6 +164,11 @@ for layer, rects in obstructions.items():
     for rect in rects:
         if overlaps(rect, keepout):
             misses.append(f"obstruction {show(rect)} on {layer} overlaps the keep-out")
+for name, pin in pins.items():
+    for layer, rects in pin["rects"].items():
+        for rect in rects:
+            if overlaps(rect, keepout):
+                misses.append(f"pin {name} {show(rect)} on {layer} lies in the keep-out")
 for name, use in SUPPLIES.items():
     if name not in pins:
         misses.append(f"no {name} pin")
@@ -187,5 +192,5 @@ if misses:
     for text in misses:
         print(f"FAIL: {text}")
     sys.exit(1)
-print(f"PASS: {obstruction_count} obstructions on {len(obstructions)} layers leave the keep-out free, "
+print(f"PASS: {obstruction_count} obstructions on {len(obstructions)} layers and every pin leave the keep-out free, "
       f"VDD and VSS have M9 ports, {signal_pins} signal pins as in {origin}")

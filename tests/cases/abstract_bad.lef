@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # abstract_bad.lef
-# Abstract with one obstruction over the whole die
+# Whole-die obstruction and a supply port in the keep-out
 # ----------------------------------------------------------------------------
 
 VERSION 5.8 ;
@@ -21,6 +21,10 @@ MACRO lka_top
     PORT
       LAYER M9 ;
         RECT  24.5 67 26.5 83 ;
+    END
+    PORT
+      LAYER M9 ;
+        RECT  190 10 192 20 ;
     END
   END VSS
   OBS
