@@ -192,9 +192,21 @@ views-commit: views
 # ----------------------------------------------------------------------------
 
 signoff: finish views
-	@status=0; \
-	signoff run signoff/lka.toml -j $(THREADS) --record || status=1; \
+	@status=0; mkdir -p $(BUILD)/run_times; \
+	signoff run signoff/lka.toml -j $(THREADS) --record & pid=$$!; \
+	python3 scripts/run_times.py watch $(BUILD)/signoff/lka $(BUILD)/run_times/lka.csv $$pid & \
+	wait $$pid || status=1; wait; \
 	$(MAKE) --no-print-directory -k targets targets-fails || status=1; \
+	exit $$status
+
+# The release bars on the same build, with the wall times of its tool runs
+signoff-release:
+	@status=0; mkdir -p $(BUILD)/run_times; \
+	signoff run signoff/lka.toml --release -j $(THREADS) --out $(BUILD)/signoff/lka_release & pid=$$!; \
+	python3 scripts/run_times.py watch $(BUILD)/signoff/lka_release $(BUILD)/run_times/lka_release.csv $$pid & \
+	wait $$pid || status=1; wait; \
+	python3 scripts/run_times.py report $(BUILD)/signoff/lka_release $(BUILD)/run_times/lka_release.csv \
+	    signoff/lka.toml 3 || status=1; \
 	exit $$status
 
 # The deck's check on further random draws of windows, side by side, and the
@@ -286,7 +298,7 @@ power-sources: place
 .PHONY: targets targets-fails slvt slvt-fails clock-gating clock-gating-fails clock-tree \
         clock-tree-fails reset-sim reset-sim-fails idle-sram idle-sram-fails scan-shift \
         scan-shift-fails power-ratio power-ratio-fails macro-rates macro-rates-fails check-abstract \
-        check-abstract-fails
+        check-abstract-fails run-times run-times-fails signoff-release
 
 CHECKS        := $(BUILD)/targets
 CHECK_THREADS := 4
@@ -294,7 +306,7 @@ STITCH_LOG    := $(BUILD)/orfs/logs/asap7/lka/base/3_1_place_gp_skip_io.log
 
 # These read the results of the flow and never run its stages
 TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio macro-rates \
-                check-abstract
+                check-abstract run-times
 
 $(TARGET_CHECKS) $(addsuffix -fails,$(TARGET_CHECKS)): override THREADS = $(CHECK_THREADS)
 
@@ -409,3 +421,13 @@ check-abstract-fails:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/place $(BUILD)/equivalence $(STAMPS) $(CHECKS)
+
+# Wall time of every tool run of the last make signoff against its time-out
+# at the configuration's patience (the samples come from make signoff)
+run-times:
+	$(call run_check,run_times,python3 scripts/run_times.py report $(BUILD)/signoff/lka \
+	    $(BUILD)/run_times/lka.csv signoff/lka.toml 3)
+
+run-times-fails:
+	$(call expect_fail,run_times_bad,python3 scripts/run_times.py report $(BUILD)/signoff/lka \
+	    tests/cases/run_times_bad.csv signoff/lka.toml 3)

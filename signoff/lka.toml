@@ -6,6 +6,21 @@
 include = "signoff/lka.limits.toml"
 design  = "design.json"
 
+# Every time-out of the sign-off command, times four. The gate-level
+# full-frame runs (test=sizes,full_frame) are the longest single tool runs,
+# against a time-out of 20 minutes each (the command's own message when one
+# ends at it). Wall times that Verilator gives in their logs:
+#   run 08, this machine, 6 jobs:  final netlist 389 to 458 s,
+#                                  synthesized 167 to 196 s
+#   run 08, --release on the same build: final 522 to 548 s
+#   a clean clone of 7d14027 on a second machine of the same kind:
+#                                  final 1,135 to 1,191 s, and the start
+#                                  from all ones passed 1,200 s (time-out)
+# At four times, 80 minutes, the slowest of these is under a quarter of the
+# time-out and a run 4 times slower than here still uses under half. The
+# longest run of each check against its time-out is listed in runs/09.
+patience = 4
+
 [files]
 synth = "build/synth/lka_top.v"
 def   = "build/orfs/results/asap7/lka/base/6_final.def"
