@@ -298,7 +298,7 @@ power-sources: place
 .PHONY: targets targets-fails slvt slvt-fails clock-gating clock-gating-fails clock-tree \
         clock-tree-fails reset-sim reset-sim-fails idle-sram idle-sram-fails scan-shift \
         scan-shift-fails power-ratio power-ratio-fails macro-rates macro-rates-fails check-abstract \
-        check-abstract-fails run-times run-times-fails signoff-release
+        check-abstract-fails run-times run-times-fails signoff-release power-split
 
 CHECKS        := $(BUILD)/targets
 CHECK_THREADS := 4
@@ -402,6 +402,13 @@ power-ratio:
 power-ratio-fails:
 	$(call expect_fail,power_ratio_bad,env LKA_DB=tests/cases/clock_tree_bad.def LKA_SPEF=tests/cases/clock_tree_bad.spef \
 	    LKA_ACTIVITY=tests/cases/power_bad LKA_SCOPE=lka_tb/dut $(LAYOUT_SHELL) scripts/power_ratio.tcl)
+
+# The same runs' cell power by clock domain and kind, and the root gates'
+# share of edges (a report for the power work; make power-ratio first)
+power-split:
+	$(call run_check,power_split,env LKA_DB=$(RESULTS)/6_final.odb LKA_SPEF=$(RESULTS)/6_final.spef \
+	    LKA_ACTIVITY=$(CHECKS)/power LKA_SCOPE=lka_tb/dut $(LAYOUT_SHELL) scripts/power_split.tcl)
+	@sed -n '/^Registers and leaf/,/^FIGURE/p' $(CHECKS)/power_split.log | grep -v '^\[INFO\|^Annotated'
 
 # SRAM enable rates in the workload against the macro power of the IR
 # analysis, on the RTL
