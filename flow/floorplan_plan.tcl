@@ -6,6 +6,12 @@
 set utilization  0.53
 set aspect_ratio 1.3
 
+# The outline of release 1.0 (die 209.250 x 161.460 um), held for later
+# releases of the same block: the die no longer follows the cell area, and
+# the floorplan stage stops when the cells would need more than the core.
+set frozen_die {209.250 161.460}
+set utilization_max 0.60
+
 # Die edge to core edge, a whole number of rows
 set core_margin 1.08
 

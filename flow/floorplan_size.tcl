@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
 # floorplan_size.tcl
-# Die and core from utilization and aspect ratio
+# Die and core: the frozen outline, and the utilization in it
 # ----------------------------------------------------------------------------
 
-# The core holds the synthesized cells, counted as scan flops, and the
-# macros at 53% utilization, plus the keep-out, as a 1.3:1 rectangle.
+# The core of release 1.0 held the synthesized cells, counted as scan flops,
+# and the macros at 53% utilization, plus the keep-out, as a 1.3:1
+# rectangle. That size is printed; the die is now the frozen outline.
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 
 # The floorplan stage repairs timing before any later stage has barred cells
@@ -49,8 +50,19 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization + $keepout_in_c
 set core_width  [expr {$site_width * ceil(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * ceil($core_width / $aspect_ratio / $row_height)}]
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: the cells at %.0f%% would take a core of %.3f x %.3f um" \
+    [expr {100 * $utilization}] $core_width $core_height]
+
+# The frozen outline
+lassign $frozen_die die_width die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set utilization_now [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]
+puts [format "floorplan: utilization %.1f%% in the frozen core" [expr {100 * $utilization_now}]]
+if {$utilization_now > $utilization_max} {
+    utl::error FLW 903 [format "the cells need %.1f%% of the frozen core, over %.0f%%" \
+        [expr {100 * $utilization_now}] [expr {100 * $utilization_max}]]
+}
 
 set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $core_margin $core_margin \
