@@ -5,7 +5,9 @@
 
 module lka_async_fifo #(
     parameter int WIDTH      = 35,
-    parameter int ADDR_WIDTH = 3
+    parameter int ADDR_WIDTH = 3,
+    // 1: the words have a clock gate of their own, opened by a write
+    parameter bit WORD_GATE  = 1'b0
 ) (
     // write side, pointers on the free clock
     input  logic                  wclk,
@@ -13,6 +15,7 @@ module lka_async_fifo #(
     input  logic                  wclear,
     input  logic                  word_clk,
     input  logic                  word_write,
+    input  logic                  test_enable,
     input  logic                  push,
     input  logic                  commit,
     input  logic [WIDTH-1:0]      wdata,
@@ -56,7 +59,31 @@ module lka_async_fifo #(
     // Words
     // The word at the write position is hidden from the reader until a push
     // and a commit pass it, so it may be written ahead of the push.
-    always_ff @(posedge word_clk) begin
+    logic words_clk;
+
+    if (WORD_GATE) begin : gen_word_gate
+        logic words_open;
+
+        assign words_open = word_write;
+
+        lka_icg u_icg (
+            .clk         (word_clk),
+            .enable      (words_open),
+            .test_enable (test_enable),
+            .gclk        (words_clk)
+        );
+
+        // Every write passes an edge to the words
+        property write_clocked;
+            @(posedge wclk) disable iff (wrst !== 1'b0) word_write |-> words_open;
+        endproperty
+
+        assert property (write_clocked);
+    end else begin : gen_word_clock
+        assign words_clk = word_clk;
+    end
+
+    always_ff @(posedge words_clk) begin
         if (word_write) begin
             mem_q[write_count[ADDR_WIDTH-1:0]] <= wdata;
         end

@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // lka_icg.sv
-// Root clock gate wrapper
+// Clock gate wrapper: root gates of the units, stage gates of the lanes and
+// word gates of the record FIFO
 // ----------------------------------------------------------------------------
 
 module lka_icg (

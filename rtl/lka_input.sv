@@ -190,6 +190,7 @@ module lka_input (
         .wclear     (fab_clear),
         .word_clk   (cmd_word_clk),
         .word_write (cmd_push),
+        .test_enable (test_mode),
         .push       (cmd_push),
         .commit     (1'b1),
         .wdata      (cmd_word),

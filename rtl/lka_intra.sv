@@ -8,6 +8,7 @@ module lka_intra #(
     parameter int RECORDS = 4
 ) (
     input  logic         clk,
+    input  logic         clk_free,
     input  logic         rst,
 
     // blocks from control
@@ -437,7 +438,9 @@ module lka_intra #(
     assign lane_top_avail  = buf_top[load_slot];
     assign lane_left_avail = buf_side[load_slot];
 
-    always_ff @(posedge clk) begin
+    // The job counter runs on the free clock, so the unit's gate can stay
+    // closed while jobs issue and nothing else in the unit changes.
+    always_ff @(posedge clk_free) begin
         if (rst) begin
             job_valid  <= 1'b0;
             job_cycle  <= 5'd0;
@@ -667,13 +670,13 @@ module lka_intra #(
         end
     end
 
-    // Work in the unit, but for an entry waiting for its final modes. The
-    // final modes and the block's end are announced by decision a cycle
-    // ahead, so that wait needs no clock.
-    assign busy = (taken_count != 2'd0) | build_pending | finish | neighbors_full | job_valid |
-                  desc_valid | near_pending | far_pending | row_ce | (near_issued != 3'd0) |
-                  (far_issued != 3'd0) | prepare | (modes_state == MODES_WAIT) | mode_ce | mode_we |
-                  (mode_issued != 3'd0);
+    // Work in the unit, but for an entry waiting for its final modes and for
+    // jobs issuing. The final modes and the block's end are announced by
+    // decision a cycle ahead, so that wait needs no clock, and the job
+    // counter has the free clock.
+    assign busy = (taken_count != 2'd0) | build_pending | finish | neighbors_full | desc_valid |
+                  near_pending | far_pending | row_ce | (near_issued != 3'd0) | (far_issued != 3'd0) |
+                  prepare | (modes_state == MODES_WAIT) | mode_ce | mode_we | (mode_issued != 3'd0);
 
     // ------------------------------------------------------------------------
     // Checks

@@ -29,7 +29,10 @@ module lka_lane #(
     output logic [12:0]  satd,
 
     // work in the pipeline
-    output logic         busy
+    output logic         busy,
+
+    // test: opens the stage gates
+    input  logic         test_mode
 );
 
     // ------------------------------------------------------------------------
@@ -419,7 +422,61 @@ module lka_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Each stage's data registers have a clock gate of their own, opened
+    // only by a job entering the stage. At part load they are then clocked
+    // for the jobs alone and not for the whole time that the lanes' gate is
+    // open, which includes the pipeline's fill and drain. One gate a stage
+    // keeps the clock network small when every stage works, at full load. A
+    // stage's data is read only under its valid.
+    logic s1_take;
+    logic s2_take;
+    logic s3_take;
+    logic s4_take;
+    logic s5_take;
+    logic clk_s1;
+    logic clk_s2;
+    logic clk_s3;
+    logic clk_s4;
+    logic clk_s5;
+
+    lka_icg u_icg_s1 (
+        .clk         (clk),
+        .enable      (s1_take),
+        .test_enable (test_mode),
+        .gclk        (clk_s1)
+    );
+
+    lka_icg u_icg_s2 (
+        .clk         (clk),
+        .enable      (s2_take),
+        .test_enable (test_mode),
+        .gclk        (clk_s2)
+    );
+
+    lka_icg u_icg_s3 (
+        .clk         (clk),
+        .enable      (s3_take),
+        .test_enable (test_mode),
+        .gclk        (clk_s3)
+    );
+
+    lka_icg u_icg_s4 (
+        .clk         (clk),
+        .enable      (s4_take),
+        .test_enable (test_mode),
+        .gclk        (clk_s4)
+    );
+
+    lka_icg u_icg_s5 (
+        .clk         (clk),
+        .enable      (s5_take),
+        .test_enable (test_mode),
+        .gclk        (clk_s5)
+    );
+
+    assign s1_take = job_live;
+
+    always_ff @(posedge clk_s1) begin
         s1_mode         <= 8'b1 << job_mode;
         s1_size8        <= ~job_quarter;
         s1_region       <= job_region;
@@ -501,7 +558,9 @@ module lka_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign s2_take = s1_valid;
+
+    always_ff @(posedge clk_s2) begin
         s2_residual <= residual;
     end
 
@@ -541,7 +600,9 @@ module lka_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign s3_take = s2_valid;
+
+    always_ff @(posedge clk_s3) begin
         s3_horizontal <= horizontal;
     end
 
@@ -587,7 +648,9 @@ module lka_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign s4_take = s3_valid;
+
+    always_ff @(posedge clk_s4) begin
         s4_pair_max <= pair_max;
     end
 
@@ -614,11 +677,27 @@ module lka_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign s5_take = s4_valid;
+
+    always_ff @(posedge clk_s5) begin
         satd <= total;
     end
 
     // Pipeline occupancy
     assign busy = load_late | s1_valid | s2_valid | s3_valid | s4_valid | satd_valid;
+
+    // ------------------------------------------------------------------------
+    // Stage enable checks
+    // ------------------------------------------------------------------------
+
+    // Every stage takes the job that the stage before it holds, and stage 1
+    // every job issued to this lane
+    property stages_take_jobs;
+        @(posedge clk) disable iff (rst !== 1'b0)
+            ((job_live -> s1_take) && (s1_valid -> s2_take) && (s2_valid -> s3_take) &&
+             (s3_valid -> s4_take) && (s4_valid -> s5_take));
+    endproperty
+
+    assert property (stages_take_jobs);
 
 endmodule

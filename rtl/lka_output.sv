@@ -40,7 +40,10 @@ module lka_output (
     output logic        m_axis_tlast,
     output logic        m_axis_tvalid,
     input  logic        m_axis_tready,
-    output logic        fab_record_idle
+    output logic        fab_record_idle,
+
+    // test
+    input  logic        test_mode
 );
 
     localparam int          SOURCE_BLOCK   = 0;
@@ -178,15 +181,19 @@ module lka_output (
     // Record FIFO
     // ------------------------------------------------------------------------
 
+    // The words have a gate of their own: a record's few writes, not every
+    // cycle that the unit's gate is open, clock them.
     lka_async_fifo #(
         .WIDTH      (35),
-        .ADDR_WIDTH (3)
+        .ADDR_WIDTH (3),
+        .WORD_GATE  (1'b1)
     ) u_record_fifo (
         .wclk       (clk_core),
         .wrst       (rst_core),
         .wclear     (core_clear),
         .word_clk   (clk),
         .word_write (store),
+        .test_enable (test_mode),
         .push       (push),
         .commit     (beat_last),
         .wdata      (push_word),

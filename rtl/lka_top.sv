@@ -341,6 +341,7 @@ module lka_top #(
         .LANES (LANES)
     ) u_intra (
         .clk                  (clk_intra),
+        .clk_free             (clk_core),
         .rst                  (rst_core),
         .blk_valid            (blk_valid),
         .blk_ready            (blk_ready),
@@ -413,7 +414,8 @@ module lka_top #(
             .job_cycle       (job_cycle),
             .satd_valid      (satd_valid[i]),
             .satd            (satd[i]),
-            .busy            (lane_busy[i])
+            .busy            (lane_busy[i]),
+            .test_mode       (test_mode)
         );
     end
 
@@ -578,7 +580,8 @@ module lka_top #(
         .m_axis_tlast        (m_axis_tlast),
         .m_axis_tvalid       (m_axis_tvalid),
         .m_axis_tready       (m_axis_tready),
-        .fab_record_idle     (fab_record_idle)
+        .fab_record_idle     (fab_record_idle),
+        .test_mode           (test_mode)
     );
 
     // ------------------------------------------------------------------------
