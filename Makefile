@@ -191,9 +191,11 @@ views-commit: views
 # target after all have run.
 # ----------------------------------------------------------------------------
 
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: finish views
 	@status=0; mkdir -p $(BUILD)/run_times; \
-	signoff run signoff/lka.toml -j $(THREADS) --record & pid=$$!; \
+	signoff run signoff/lka.toml -j $(SIGNOFF_JOBS) --record & pid=$$!; \
 	python3 scripts/run_times.py watch $(BUILD)/signoff/lka $(BUILD)/run_times/lka.csv $$pid & \
 	wait $$pid || status=1; wait; \
 	$(MAKE) --no-print-directory -k targets targets-fails || status=1; \
@@ -202,7 +204,7 @@ signoff: finish views
 # The release bars on the same build, with the wall times of its tool runs
 signoff-release:
 	@status=0; mkdir -p $(BUILD)/run_times; \
-	signoff run signoff/lka.toml --release -j $(THREADS) --out $(BUILD)/signoff/lka_release & pid=$$!; \
+	signoff run signoff/lka.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lka_release & pid=$$!; \
 	python3 scripts/run_times.py watch $(BUILD)/signoff/lka_release $(BUILD)/run_times/lka_release.csv $$pid & \
 	wait $$pid || status=1; wait; \
 	python3 scripts/run_times.py report $(BUILD)/signoff/lka_release $(BUILD)/run_times/lka_release.csv \
@@ -298,7 +300,8 @@ power-sources: place
 .PHONY: targets targets-fails slvt slvt-fails clock-gating clock-gating-fails clock-tree \
         clock-tree-fails reset-sim reset-sim-fails idle-sram idle-sram-fails scan-shift \
         scan-shift-fails power-ratio power-ratio-fails macro-rates macro-rates-fails check-abstract \
-        check-abstract-fails run-times run-times-fails signoff-release power-split
+        check-abstract-fails run-times run-times-fails signoff-release power-split enable-asserts \
+        enable-asserts-fails
 
 CHECKS        := $(BUILD)/targets
 CHECK_THREADS := 4
@@ -306,7 +309,7 @@ STITCH_LOG    := $(BUILD)/orfs/logs/asap7/lka/base/3_1_place_gp_skip_io.log
 
 # These read the results of the flow and never run its stages
 TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio macro-rates \
-                check-abstract run-times
+                check-abstract run-times enable-asserts
 
 $(TARGET_CHECKS) $(addsuffix -fails,$(TARGET_CHECKS)): override THREADS = $(CHECK_THREADS)
 
@@ -438,3 +441,13 @@ run-times:
 run-times-fails:
 	$(call expect_fail,run_times_bad,python3 scripts/run_times.py report $(BUILD)/signoff/lka \
 	    tests/cases/run_times_bad.csv signoff/lka.toml 3)
+
+# Each clock enable's assertion stops the bench with a term taken out of the
+# enable. The bad case takes out a term that another one covers, so no
+# assertion fails and the check must.
+enable-asserts:
+	$(call run_check,enable_asserts,scripts/enable_asserts.sh $(CHECKS)/enables tests/enables $(SIMULATE))
+
+enable-asserts-fails:
+	$(call expect_fail,enable_asserts_bad,scripts/enable_asserts.sh $(CHECKS)/enables_bad tests/cases/enables_bad \
+	    $(SIMULATE))

@@ -11,7 +11,9 @@
 #   run_times.py report OUT_DIR SAMPLES.csv CONFIG.toml [TOP]
 #       prints the TOP longest runs of each check: the process samples, and
 #       the wall time that Verilator writes into each simulation log under
-#       OUT_DIR. A check whose time-out is known (TIMEOUT_S below, before
+#       OUT_DIR, and for a check that no sample saw, the time from each tool's
+#       command file to the end of its log (an upper bound, since it also
+#       counts the wait for a free job). A check whose time-out is known (TIMEOUT_S below, before
 #       patience) is compared with it times the configuration's patience; every run over half of it, or over
 #       half of the 20 minutes where the time-out is not stated, is marked.
 #       Exit 1 when such a run exists, when the samples are missing or
@@ -50,12 +52,20 @@ def watch(out_dir, samples, pid):
                               text=True, check=True).stdout
         for line in text.splitlines():
             parts = line.split(None, 2)
-            if len(parts) < 3 or out_dir + "/" not in parts[2]:
+            if len(parts) < 3 or parts[2].startswith(("ps ", "grep ")) or "run_times.py" in parts[2]:
                 continue
-            if parts[2].startswith(("ps ", "grep ")) or "run_times.py" in parts[2]:
-                continue
+            # a tool names the folder on its command line or runs inside it
+            if out_dir + "/" in parts[2]:
+                rest = parts[2].split(out_dir + "/", 1)[1]
+            else:
+                try:
+                    cwd = os.readlink(f"/proc/{parts[0]}/cwd")
+                except OSError:
+                    continue
+                if not cwd.startswith(out_dir + "/"):
+                    continue
+                rest = cwd[len(out_dir) + 1:]
             key = parts[0] + " " + parts[2][:200]
-            rest = parts[2].split(out_dir + "/", 1)[1]
             check = rest.split("/", 1)[0]
             elapsed = int(parts[1])
             if key not in seen or elapsed > seen[key][1]:
@@ -105,6 +115,18 @@ def report(out_dir, samples, patience, top):
                 continue
             runs.setdefault(check, []).append((float(m.group(1)), "verilator",
                                                os.path.relpath(path, out_dir)))
+    # Checks that no sample saw: the time from a tool's command file to the
+    # end of its log, which also counts any wait for a free job
+    for root, _, files in os.walk(out_dir):
+        for name in files:
+            if not name.endswith(".log.cmd"):
+                continue
+            check = os.path.relpath(os.path.join(root, name), out_dir).split("/", 1)[0]
+            log = os.path.join(root, name[:-4])
+            if os.path.exists(log):
+                seconds = os.path.getmtime(log) - os.path.getmtime(os.path.join(root, name))
+                runs.setdefault(check, []).append((seconds, "log", os.path.relpath(log, out_dir)))
+
     print(f"{'check':12s} {'wall s':>8s} {'time-out s':>10s} {'share':>6s} {'at x1':>6s}  "
           "source     run")
     over = 0
@@ -112,10 +134,16 @@ def report(out_dir, samples, patience, top):
         limit = TIMEOUT_S.get(check)
         stated = limit is not None
         base = (limit if stated else YARDSTICK_S) * patience
-        for seconds, source, what in sorted(runs[check], reverse=True)[:top]:
+        measured = any(source != "log" for _, source, _ in runs[check])
+        shown_runs = sorted((r for r in runs[check] if r[1] != "log"), reverse=True)[:top]
+        shown_runs += sorted((r for r in runs[check] if r[1] == "log"), reverse=True)[:1 if measured else top]
+        for seconds, source, what in shown_runs:
             share = seconds / base
             mark = ""
-            if share > 0.5:
+            # a log's time is only an upper bound where a measured time exists
+            if source == "log" and measured:
+                mark = "  (bound)"
+            elif share > 0.5:
                 mark = "  OVER HALF"
                 over += 1
             shown = f"{base:10.0f}" if stated else f"{'(' + format(base, '.0f') + ')':>10s}"

@@ -1,0 +1,64 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# enable_asserts.sh
+# Clock enable assertions against enables with a term taken out
+# ----------------------------------------------------------------------------
+
+# Usage: enable_asserts.sh WORK PATCH_FOLDER SIMULATOR...
+# The bench's workload run must pass on the RTL as it is. Each patch in
+# PATCH_FOLDER, applied to a copy, must stop the run named on its first
+# line ("run: +test=NAME", else the workload run) on a failed assertion.
+set -u
+work=$1
+folder=$2
+shift 2
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+models="sim/lka_memory_fault.sv sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/fakeram7_64x28.sv
+        sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AND2x2_ASAP7_75t_R.sv"
+bench="model/lka_model_pkg.sv tb/lka_tb_pkg.sv tb/lka_tb.sv"
+status=0
+
+
+rm -rf "$work" && mkdir -p "$work"
+cp -r rtl sim model tb design.json "$work/"
+if (cd "$work" && "$@" --timescale 1ns/1ps $rtl $models $bench --top lka_tb +test=workload) \
+        > "$work/as_is.log" 2>&1 && grep -q '^BENCH PASS' "$work/as_is.log"; then
+    echo "as is: the workload run passes"
+else
+    echo "FAIL as is: the workload run does not pass ($work/as_is.log)"
+    status=1
+fi
+
+patches=$(ls "$folder"/*.patch 2>/dev/null)
+if [ -z "$patches" ]; then
+    echo "FAIL no patch in $folder"
+    exit 1
+fi
+for patch in $patches; do
+    name=$(basename "$patch" .patch)
+    copy=$work/$name
+    mkdir -p "$copy"
+    cp -r rtl sim model tb design.json "$copy/"
+    if ! (cd "$copy" && patch -s -p1 < "$root/$patch"); then
+        echo "FAIL $name: the patch does not apply"
+        status=1
+        continue
+    fi
+    plusargs=$(sed -n '1s/^run: //p' "$patch")
+    (cd "$copy" && "$@" --timescale 1ns/1ps $rtl $models $bench --top lka_tb ${plusargs:-+test=workload}) \
+        > "$copy/run.log" 2>&1
+    if grep -q 'AssertFail\|assertion failed' "$copy/run.log"; then
+        echo "$name (${plusargs:-+test=workload}): $(grep -m1 'AssertFail\|assertion failed' "$copy/run.log")"
+    else
+        echo "FAIL $name: no assertion failed ($copy/run.log)"
+        status=1
+    fi
+done
+
+if [ $status -eq 0 ]; then
+    echo "PASS every enable assertion stops the run with its term taken out"
+fi
+exit $status
