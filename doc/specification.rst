@@ -505,8 +505,8 @@ Enable         Gates                                Open, one cycle ahead, while
 ``en_input``   input (core side)                    a block, command or row is pending or moving, or a block is in
                                                     flight
 ``en_intra``   prediction                           a block is offered or taken, prediction has work of its own
-                                                    (``busy``), or decision gives final modes or ends a block in
-                                                    the next cycle (``events_due``)
+                                                    other than issuing jobs (``busy``), or decision gives final
+                                                    modes or ends a block in the next cycle (``events_due``)
 ``en_lanes``   each lane                            neighbors are being built or wait for a load, jobs issue, or
                                                     a lane holds a job (``lane_work_due`` or a lane's ``busy``)
 ``en_decide``  decision                             the lanes' enable is open, decision holds a descriptor or a
@@ -520,17 +520,31 @@ Every enable is open during reset, and every enable but ``en_output`` also
 during a march, since the output unit has no macro. A block is in flight for
 about 52 cycles, of which it spends about 22 in the lanes, so one enable for
 prediction, lanes and decision would run their clocks four fifths of the
-time at a quarter of full load. With an enable each, prediction runs about
-56% of the time, the lanes 34% and decision 58%. Prediction's entry waits
-for its final modes without a clock, since decision announces them a cycle
-ahead. The top checks by assertion that prediction, each lane and decision
-are clocked whenever they hold or receive work.
+time at a quarter of full load. With an enable each, the lanes run 35% of
+the time at a quarter of full load and decision 59%. Prediction's entry
+waits for its final modes without a clock, since decision announces them a
+cycle ahead. Its job counter (``job_valid``, ``job_cycle`` and
+``desc_valid``) runs on the free clock, so the gate also stays closed while
+jobs issue and nothing else in prediction changes, about 15 cycles of each
+block at a quarter of full load. Prediction then runs 35% of the time, where
+it ran 58% with the counter behind its gate. The top checks by assertion
+that prediction, each lane and decision are clocked whenever they hold or
+receive work.
+
+Inside the units, two kinds of gate written in the RTL sit below the root
+gates. Each lane has a gate for each of its five pipeline stages, opened by
+a job entering the stage, so a stage's data registers are clocked for its
+jobs alone and not through the pipeline's fill and drain. The record FIFO's
+words have a gate opened by a write. Assertions in the lane and the FIFO
+check that each of these gates is open for the work it covers. The figures
+of the change are given in the run record "Run 10: release 1.1".
 
 Synthesis adds leaf gates on register enables of 13 bits or more. The
 command FIFO's words run on ``clk_fab`` behind a gate of their own, open in
 a cycle with a push. Only the reset synchronizers, the crossing pointers and
-synchronizers, the reset handshake, the enable registers and the control
-state machine are ungated, which keeps at least 95% of flops behind a gate.
+synchronizers, the reset handshake, the enable registers, the control
+state machine and prediction's job counter are ungated, which keeps at
+least 95% of flops behind a gate.
 The gates' test enable is ``test_mode``, so every clock runs in shift. Each
 SRAM is clocked from its unit's gated clock and is enabled only for an
 access.
