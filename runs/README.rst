@@ -23,6 +23,7 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 06   62a003b   GDS, IR, own checks         n/a        n/a       n/a       n/a         none       n/a        n/a
 07   47ec1e5   make signoff, clean clone   +0.038 w   w         0.000     +0.008 w    none       0          11,317
 08   0667f36   release, clean clone        +0.025 w   w         0.000     +0.007 w    none       0          11,365
+09   b144705   release 1.0.1, clean clone  +0.025 w   w         0.000     +0.007 w    none       0          11,365
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
 An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
