@@ -96,6 +96,7 @@ module compute_tb;
         .RECORDS (RECORDS)
     ) u_intra (
         .clk                  (clk_intra),
+        .clk_free             (clk),
         .rst                  (rst),
         .blk_valid            (blk_valid),
         .blk_ready            (blk_ready),
@@ -163,7 +164,8 @@ module compute_tb;
             .job_valid       (job_valid),
             .job_cycle       (job_cycle),
             .satd_valid      (satd_valid[i]),
-            .satd            (satd[i])
+            .satd            (satd[i]),
+            .test_mode       (1'b0)
         );
     end
 

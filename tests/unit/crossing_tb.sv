@@ -221,7 +221,8 @@ module crossing_tb;
         .m_axis_tlast        (m_axis_tlast),
         .m_axis_tvalid       (m_axis_tvalid),
         .m_axis_tready       (m_axis_tready),
-        .fab_record_idle     (fab_record_idle)
+        .fab_record_idle     (fab_record_idle),
+        .test_mode           (1'b0)
     );
 
     // ------------------------------------------------------------------------
