@@ -10,8 +10,8 @@ Enkoping-LKA integration notes
 Enkoping-LKA is delivered as one flat hard block, ``lka_top``, in ASAP7. Its
 ports, packets and registers are specified in the Enkoping-LKA interface
 document, and its function and plan in the Enkoping-LKA specification. The
-figures below are those of the release run, run 08 (``runs/08_release.rst``),
-unless another run is named.
+figures below are those of the release run of release 1.1, run 10
+(``runs/10_release_1_1.rst``), unless another run is named.
 
 1 Views
 =======
@@ -45,7 +45,7 @@ layout as these two files but not the files themselves.
 The resolved constraints hold every budget as a plain number and source no
 file. Port budgets are given against a ``-reference_pin``, the clock pin of
 the port register nearest the mean clock arrival at SS and FF
-(``u_output.m_axis_tdata[27]``), as OpenSTA reads them. A session with one
+(``u_output.sent_frame[0]`` in release 1.1), as OpenSTA reads them. A session with one
 corner loaded picks a neighbouring register of the same bus, a few
 picoseconds away.
 
@@ -106,7 +106,7 @@ M9 straps of their own net under each 16 um bump pad. The M9 obstruction
 covers those ports, so the supplies are meant to join through the bumps and
 not through the chip's router.
 
-Power at SS (0.63 V, 100 C) in the sustained 32-stream workload is 37.0 mW,
+Power at SS (0.63 V, 100 C) in the sustained 32-stream workload is 36.8 mW,
 of which 24.9 mW is macro power. The macro power is what the macros' Liberty
 states plus the specified SRAM power for IR analysis: each kind's specified
 power at one access per cycle times the highest enable rate of its
@@ -124,11 +124,16 @@ Macro                  Busiest instance       Rate (/cycle)   Spec (mW)  Added (
 =====================  =====================  ==============  =========  ==========
 
 At that power the static drop inside the block, fed at the bump pads, is
-1.89% on VDD and 1.89% on VSS, worst at the above-mode macro in the west
+1.85% on VDD and 1.88% on VSS, worst at the above-mode macro in the west
 strip. The requirements allow 3% per rail at 1.25 times full-load power. At
-1.25 times the load the block's own drop scales to about 2.37%, which leaves
+1.25 times the load the block's own drop scales to about 2.35%, which leaves
 about 0.6% of the supply for the chip's package, bumps and grid above the
 block.
+
+Cell power, macros aside, is 15.21 mW at SS at full load in the window of
+``make power-ratio``, 8.68% of it at idle and 34.56% at a quarter of full
+load. The units' root gates and the gates below them are described in the
+Enkoping-LKA specification, section 10.
 
 4 Clocks
 ========
@@ -141,8 +146,8 @@ chip's tree.
 ===========  ==============  ==============  ==========  ==========
 Clock        SS mean (ps)    FF mean (ps)    Skew, SS    Skew, FF
 ===========  ==============  ==============  ==========  ==========
-clk_core     353             181             57 ps       44 ps
-clk_fab      217             112             27 ps       13 ps
+clk_core     372             190             44 ps       25 ps
+clk_fab      204             104             17 ps       10 ps
 ===========  ==============  ==============  ==========  ==========
 
 Port budgets count from the mean clock arrival at the port registers, as

@@ -24,6 +24,7 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 07   47ec1e5   make signoff, clean clone   +0.038 w   w         0.000     +0.008 w    none       0          11,317
 08   0667f36   release, clean clone        +0.025 w   w         0.000     +0.007 w    none       0          11,365
 09   b144705   release 1.0.1, clean clone  +0.025 w   w         0.000     +0.007 w    none       0          11,365
+10   12a9a5e   release 1.1, clean clone    +0.026 w   w         0.000     +0.008 w    none       0          11,349
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
 An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
@@ -32,11 +33,11 @@ it. Placed figures use ideal clocks; figures after the clock tree use the
 propagated tree and extracted parasitics. Area from run 04 on is sign-off's
 standard-cell area without fill, taps and macros. Run 06 judged each
 layout by the ``ir`` check, the router and the own checks alone.
-``runs/signoff.csv`` holds the figures of run 08, written by ``signoff run
+``runs/signoff.csv`` holds the figures of run 10, written by ``signoff run
 --record`` in ``make signoff``.
 
 The layout pictures are ``lka_placed.png`` (run 02, ``make picture``, from
-the placed DEF by ``flow/picture.tcl``) and ``lka_final.png`` (run 08,
+the placed DEF by ``flow/picture.tcl``) and ``lka_final.png`` (run 10,
 ``make picture-final``, signal layers of the final GDS by
 ``flow/picture_gds.py``), each reduced to 600 pixels wide with ImageMagick
 (``convert -resize 600x -colors 64``).

@@ -14,11 +14,72 @@ lanes and ten SRAM macros.
 
 ![Routed layout of lka_top](runs/lka_final.png)
 
-The picture is the routed layout of the release run, run 08
-(`runs/08_release.rst`), signal layers M3 to M7 of the final GDS
+The picture is the routed layout of release 1.1, run 10
+(`runs/10_release_1_1.rst`), signal layers M3 to M7 of the final GDS
 (`make picture-final`): the ten macros show as striped blocks by their pins
 and the straps over them, the south-east keep-out is empty, and the lanes'
 dense routing fills the west and middle of the core.
+
+## Release 1.1
+
+Release 1.1 is commit `12a9a5e`. Run 10 signs it off: `make signoff` from a
+clean checkout of that commit ended `SIGNOFF PASS` with nothing pending and
+every own check passing and failing on its bad input, and `signoff run
+signoff/lka.toml --release` on the same build ended `SIGNOFF PASS` too. It is
+release 1.0 with the clock enables changed so that clock edges follow the
+work at part load (commit `f12199d`), and the sign-off configuration of
+release 1.0.1. A split of cell power by clock domain and kind
+(`make power-split`) found the cause: the record FIFO's words on the output
+unit's gate, the lanes' stage registers clocked through the pipeline's fill
+and drain, and prediction's gate open while only jobs issued. The record
+FIFO's words now have a gate opened by a write, each lane a gate for each
+of its five stages, and prediction's job counter the free clock. The
+figures against release 1.0 are given in the following table (`make
+power-ratio` at SS, each on its release layout).
+
+| Figure | Release 1.0 (run 08) | Release 1.1 (run 10) |
+|---|---|---|
+| Quarter-load cell power against full load | 39.47% | 34.56% |
+| Idle cell power against full load | 9.15% | 8.68% |
+| Full-load cell power | 15.42 mW | 15.21 mW |
+| Prediction's root gate, edges passed at quarter load | 57.6% | 34.9% |
+| Flops behind clock gates | 97.65%, 11 root gates | 97.61%, 11 root gates |
+| Mean clock insertion, `clk_core` at SS | 353 ps | 372 ps |
+
+The outline, function and throughput are those of release 1.0. The
+record of the attempts, the power split before and after, and the DRC map
+are in `runs/10_release_1_1.rst`.
+
+What stays open or unchecked in release 1.1:
+
+- The SRAM macros have typical timing views and Liberty power only. Slack at
+  the macros, power and IR drop are estimates, although the IR analysis adds
+  the specified SRAM power at the measured enable rates.
+- The sign-off DRC deck judged 72 of the die's 357 windows in run 10. With
+  four more random draws on the same layout (`make drc-draws`), 195 windows
+  were judged, all without a marker, and the other 162 by no draw, among
+  them both east columns. Forty draws were not run. Markers of the rules
+  that stock blocks break too are not judged.
+- Mutants of both draws that survive: 6 and 27 change no output by
+  reasoning, but their proofs gave no answer; 26 changes only when records
+  leave after a fabric reset, which the specification leaves free; 90, 92
+  and 100 change no output by reasoning, and 97 changes only the output
+  gate's enable (power). None of these seven is caught or proved. Mutant 19
+  is proved (`make mutant-equivalence`).
+- The unit benches were brought to the new clock ports after the release
+  commit (`6015b79`); the release run does not run them, and CI does.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit `b144705`: the design of release 1.0 with `patience
+= 4` in `signoff/lka.toml`, which multiplies every time-out of the sign-off
+command by four. On a second machine the gate-level full-frame runs had used
+up to 99% of their 20-minute time-out. Run 09 signs it off: `make signoff`
+from a clean checkout ended `SIGNOFF PASS` with every figure of run 08, and
+`signoff run signoff/lka.toml --release` on the same build ended `SIGNOFF
+PASS` with the record check passing. `make run-times` lists every tool run's
+wall time against its time-out and fails on any over half of it. The wall
+times are in `runs/09_release_1_0_1.rst`.
 
 ## Release 1.0
 
@@ -26,7 +87,7 @@ Release 1.0 is commit `0667f36`. Run 08 signs it off: `make signoff` from a
 clean checkout of that commit ended `SIGNOFF PASS` with nothing pending, and
 `signoff run signoff/lka.toml --release` on the same build ended
 `SIGNOFF PASS` too. Every own target check passed and failed on its bad
-input. The RTL is frozen at commit `62a003b`.
+input. Its RTL is commit `62a003b`.
 
 The hand-off views are built by `make views` into `build/views`: the GDS,
 the netlist, the SPEF, one resolved SDC for each mode (`func`, `mbist`,
@@ -54,30 +115,30 @@ What stays open or unchecked in release 1.0:
 ## Targets and results
 
 The table gives each target of the specification against the figure of run
-08, from a clean checkout of commit `0667f36`.
+10, from a clean checkout of commit `12a9a5e` (release 1.1).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput, full load | at most 16.0 core cycles a block | 16.00 | sign-off `bench`, run `workload` |
-| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.025 ns setup, +0.007 ns hold | sign-off `slack` |
-| SLVT share of cells | at most 25% | 5.79% | `make slvt` |
-| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 1.89% VDD, 1.89% VSS | sign-off `ir` |
-| Cell power at idle against full load | at most 15% | 9.15% | `make power-ratio` |
-| Cell power at quarter load against full load | at most 40% | 39.47% | `make power-ratio` |
-| Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.65%, one each | `make clock-gating` |
+| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.026 ns setup, +0.008 ns hold | sign-off `slack` |
+| SLVT share of cells | at most 25% | 3.79% | `make slvt` |
+| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 1.85% VDD, 1.88% VSS | sign-off `ir` |
+| Cell power at idle against full load | at most 15% | 8.68% | `make power-ratio` |
+| Cell power at quarter load against full load | at most 40% | 34.56% | `make power-ratio` |
+| Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.61%, one each | `make clock-gating` |
 | No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
 | SRAM power for IR covers the measured enable rates | every kind | every kind | `make macro-rates` |
 | BIST passes on every macro, final netlist | pass | pass, runs `bist` and `faults` | sign-off `gatesim` |
-| Synthesized cells | at most 102,000 | 57,694 | sign-off `size` |
+| Synthesized cells | at most 102,000 | 57,943 | sign-off `size` |
 | Die area of the frozen outline | at most 33,786 um2 | 33,785.5 um2 | sign-off `goals` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `mutants` |
-| Lines and branches covered | at least 90% | 99.57% and 99.12% | sign-off `coverage` |
+| Lines and branches covered | at least 90% | 99.57% and 99.03% | sign-off `coverage` |
 | No unknown control output after reset | none | none in 159 samples | `make reset-sim` |
 | Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
 | Abstract keeps the keep-out free, supplies on M9 | pass | pass | `make check-abstract` |
 | DRC, LVS, routing, grid | clean | clean | sign-off `drc`, `lvs`, `routing`, `grid` |
 
-Power at SS in the workload is 37.0 mW, of which 24.9 mW is macro
+Power at SS in the workload is 36.8 mW, of which 24.9 mW is macro
 power with the specified SRAM power added (`doc/integration.rst`, section 3).
 
 ## State
@@ -89,9 +150,11 @@ runs, constraints for the `func`, `mbist` and `shift` modes, the layout flow
 from synthesis to GDS with scan insertion and eight chains, the hand-off
 views, timing in every mode and corner, static IR drop at the specified SRAM
 power, DRC, LVS, the floorplan check, the project's own target checks, CI
-through placement with equivalence and early sign-off, and release 1.0. The
-RTL is frozen at commit `62a003b`; the frozen die is 209.250 x 161.460 um
-and the core 207.090 x 159.300 um.
+through placement with equivalence and early sign-off, releases 1.0, 1.0.1
+and 1.1. The RTL of release 1.1 is commit `f12199d`. The floorplan holds
+the frozen die of 209.250 x 161.460 um and core of 207.090 x 159.300 um
+(since commit `072218a`; before it the die followed the cell area). The
+figures of this README come from run 10 unless a release names its own run.
 
 Weak points besides those listed under the release, none of which fails a
 check:
@@ -130,12 +193,16 @@ committed.
 | `make idle-sram` | SRAM enables over 6,000 idle core cycles, on the RTL |
 | `make scan-shift` | a pattern shifted through all eight chains of the final netlist |
 | `make power-ratio` | idle and quarter-load cell power against full load, at SS on the final layout |
+| `make power-split` | the same runs' cell power by clock domain and kind, and each root gate's share of edges (a report) |
+| `make enable-asserts` | each clock enable's assertion stopping the bench with a term of the enable taken out |
 | `make macro-rates` | SRAM enable rates in the workload against the SRAM power of the IR analysis |
 | `make check-abstract` | keep-out, supply pins and signal pins of the abstract LEF |
-| `make targets targets-fails` | all nine of the above, and each failing on its bad input in `tests/cases/` |
+| `make run-times` | wall time of every tool run of the last `make signoff` against its time-out |
+| `make targets targets-fails` | all eleven checks above but the report, and each failing on its bad input in `tests/cases/` |
 | `make mutant-equivalence` | proof of surviving mutant 19 against the RTL, and a caught mutant ending with a difference |
 | `signoff run signoff/lka.toml` | the whole sign-off |
-| `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks |
+| `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks (`SIGNOFF_JOBS` sets the sign-off's jobs) |
+| `make signoff-release` | the release bars on the same build, with the wall times of its tool runs |
 | `make drc-draws` | the sign-off DRC deck on four more random window draws, and a map of the windows covered |
 | `bash .ci/run` | the landing checks |
 
