@@ -15,16 +15,14 @@ shift 2
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# The RTL as design.json lists it, and the bench with its models from its
+# own source list
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-models="sim/lka_memory_fault.sv sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/fakeram7_64x28.sv
-        sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AND2x2_ASAP7_75t_R.sv"
-bench="model/lka_model_pkg.sv tb/lka_tb_pkg.sv tb/lka_tb.sv"
 status=0
-
 
 rm -rf "$work" && mkdir -p "$work"
 cp -r rtl sim model tb design.json "$work/"
-if (cd "$work" && "$@" --timescale 1ns/1ps $rtl $models $bench --top lka_tb +test=workload) \
+if (cd "$work" && "$@" --timescale 1ns/1ps $rtl -f tb/bench.f --top lka_tb +test=workload) \
         > "$work/as_is.log" 2>&1 && grep -q '^BENCH PASS' "$work/as_is.log"; then
     echo "as is: the workload run passes"
 else
@@ -48,7 +46,7 @@ for patch in $patches; do
         continue
     fi
     plusargs=$(sed -n '1s/^run: //p' "$patch")
-    (cd "$copy" && "$@" --timescale 1ns/1ps $rtl $models $bench --top lka_tb ${plusargs:-+test=workload}) \
+    (cd "$copy" && "$@" --timescale 1ns/1ps $rtl -f tb/bench.f --top lka_tb ${plusargs:-+test=workload}) \
         > "$copy/run.log" 2>&1
     if grep -q 'AssertFail\|assertion failed' "$copy/run.log"; then
         echo "$name (${plusargs:-+test=workload}): $(grep -m1 'AssertFail\|assertion failed' "$copy/run.log")"
