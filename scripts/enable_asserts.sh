@@ -6,8 +6,10 @@
 
 # Usage: enable_asserts.sh WORK PATCH_FOLDER SIMULATOR...
 # The bench's workload run must pass on the RTL as it is. Each patch in
-# PATCH_FOLDER, applied to a copy, must stop the run named on its first
-# line ("run: +test=NAME", else the workload run) on a failed assertion.
+# PATCH_FOLDER, applied to a copy, must fail the assertion that its header
+# names ("expect: PROPERTY") in the run that it names ("run: +test=NAME",
+# else the workload run). The simulator reports a failed assertion by file
+# and line; the property is read from that line of the patched copy.
 set -u
 work=$1
 folder=$2
@@ -45,13 +47,30 @@ for patch in $patches; do
         status=1
         continue
     fi
-    plusargs=$(sed -n '1s/^run: //p' "$patch")
+    plusargs=$(sed -n '/^---/q; s/^run: //p' "$patch")
+    expect=$(sed -n '/^---/q; s/^expect: //p' "$patch")
+    if [ -z "$expect" ]; then
+        echo "FAIL $name: the patch names no expected assertion"
+        status=1
+        continue
+    fi
     (cd "$copy" && "$@" --timescale 1ns/1ps $rtl -f tb/bench.f --top lka_tb ${plusargs:-+test=workload}) \
         > "$copy/run.log" 2>&1
-    if grep -q 'AssertFail\|assertion failed' "$copy/run.log"; then
-        echo "$name (${plusargs:-+test=workload}): $(grep -m1 'AssertFail\|assertion failed' "$copy/run.log")"
-    else
+    # Every distinct file:line of a failed assertion, and its property
+    failed=""
+    for place in $(grep -o '[A-Za-z0-9_/.]*\.sv:[0-9]*: \[ProcAssertFail\]' "$copy/run.log" \
+                   | sed 's/: \[ProcAssertFail\]//' | sort -u); do
+        line=$(sed -n "${place##*:}p" "$copy/${place%:*}")
+        property=$(echo "$line" | sed -n 's/.*assert property *( *\([A-Za-z0-9_]*\) *).*/\1/p')
+        failed="$failed ${property:-$place}"
+    done
+    if [ -z "$failed" ]; then
         echo "FAIL $name: no assertion failed ($copy/run.log)"
+        status=1
+    elif echo " $failed " | grep -q " $expect "; then
+        echo "$name (${plusargs:-+test=workload}): $expect failed; all failed:$failed"
+    else
+        echo "FAIL $name: $expect did not fail; failed:$failed ($copy/run.log)"
         status=1
     fi
 done
