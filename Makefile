@@ -41,8 +41,8 @@ define when_changed
 	fi
 endef
 
-.PHONY: all ci unit synth floorplan place cts route finish views signoff drc-draws equivalence early \
-        check-floorplan \
+.PHONY: all ci unit synth floorplan place cts route finish views signoff drc-draws drc-scan drc-pick \
+        equivalence early check-floorplan \
         check-floorplan-fails report-place picture picture-final power-sources clean \
         do-synth do-floorplan do-place do-cts do-route do-finish do-equivalence
 
@@ -211,17 +211,36 @@ signoff-release:
 	    signoff/lka.toml 3 || status=1; \
 	exit $$status
 
-# The deck's check on further random draws of windows, side by side, and the
-# windows that the draws covered
-DRC_SEEDS := 1 2 3 4
+# The deck's check on further random draws of windows, side by side at two
+# threads a draw, and the windows that the draws covered
+DRC_SEEDS    := 1 2 3 4
+DRC_PARALLEL := 4
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 drc-draws: finish
-	@echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P 4 -I SEED sh -c \
+	@echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
 	    'signoff run signoff/lka.toml --only drc --seed SEED -j 2 --out $(BUILD)/signoff_drc_SEED \
 	        > $(BUILD)/signoff_drc_SEED.log 2>&1; grep -E "^(PASS|FAIL) +drc" $(BUILD)/signoff_drc_SEED.log \
 	        | sed "s/^/seed SEED: /"; grep -q "^PASS  drc" $(BUILD)/signoff_drc_SEED.log'
-	$(PYTHON_KLAYOUT) scripts/drc_windows.py $(addprefix $(BUILD)/signoff_drc_,$(DRC_SEEDS))
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py $(RESULTS)/6_final.gds $(addprefix $(BUILD)/signoff_drc_,$(DRC_SEEDS))
+
+# Which windows each seed of a range draws, read from the clips that the
+# check writes before its deck starts (the runs are stopped there and judge
+# nothing), and the seeds that together cover the windows not yet judged by
+# the sign-off run's draw and the draws of DRC_SEEDS
+DRC_SCAN_SEEDS := 1 $(shell seq 5 124)
+DRC_SCAN_JOBS  := 12
+DRC_MAIN       := $(BUILD)/signoff/lka
+
+drc-scan: finish
+	PYTHON_KLAYOUT=$(PYTHON_KLAYOUT) scripts/drc_seed_scan.sh $(BUILD)/drc_scan $(DRC_SCAN_JOBS) $(RESULTS)/6_final.gds \
+	    $(DRC_SCAN_SEEDS)
+
+drc-pick:
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py --csv $(BUILD)/drc_scan/judged.csv $(RESULTS)/6_final.gds $(DRC_MAIN) \
+	    $(addprefix $(BUILD)/signoff_drc_,$(DRC_SEEDS)) > $(BUILD)/drc_scan/judged.map
+	$(PYTHON_KLAYOUT) scripts/drc_seed_pick.py $(BUILD)/drc_scan/judged.csv $(BUILD)/drc_scan 40 $(RESULTS)/6_final.def \
+	    $(FLOW_HOME)/platforms/asap7/lef | tee $(BUILD)/drc_scan/pick.txt
 
 # ----------------------------------------------------------------------------
 # Checks

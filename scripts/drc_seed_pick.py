@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# drc_seed_pick.py
+# Seeds of the DRC draw that together cover the windows not yet judged
+# ----------------------------------------------------------------------------
+#
+# Usage: drc_seed_pick.py JUDGED_CSV SCAN_FOLDER [LIMIT [DEF LEF_FOLDER]]
+#
+# JUDGED_CSV lists the windows that full runs of the check judged (written by
+# drc_windows.py --csv). SCAN_FOLDER holds seed_SEED.csv for each scanned
+# seed (drc_seed_scan.sh). Seeds are taken greedily, each time the one that
+# draws the most windows still unjudged, up to LIMIT seeds (default 35). The
+# windows that no scanned seed draws are listed with their column and row,
+# and, given the final DEF and the folder of the macros' LEFs, with what they
+# hold: logic cells (not fill, decap or taps) and the share under a macro.
+
+import csv
+import re
+import sys
+from pathlib import Path
+
+COLUMNS = 21
+ROWS = 17
+
+if len(sys.argv) not in (3, 4, 6):
+    sys.exit("usage: drc_seed_pick.py JUDGED_CSV SCAN_FOLDER [LIMIT [DEF LEF_FOLDER]]")
+limit = int(sys.argv[3]) if len(sys.argv) >= 4 else 35
+
+
+blank = set()
+
+
+def windows(path):
+    """Windows of a CSV of drc_windows.py; those with no shape go to blank"""
+    found = set()
+    with open(path) as file:
+        for row in csv.DictReader(file):
+            window = (int(row["column"]), int(row["row"]))
+            if row["run"] == "(no shape)":
+                blank.add(window)
+            else:
+                found.add(window)
+    return found
+
+
+judged = windows(sys.argv[1])
+draws = {}
+for path in sorted(Path(sys.argv[2]).glob("seed_*.csv")):
+    draws[int(path.stem.split("_")[1])] = windows(path)
+if not draws:
+    sys.exit(f"FAIL: no seed_*.csv in {sys.argv[2]}")
+for seed, drawn in draws.items():
+    if len(drawn) == 0:
+        sys.exit(f"FAIL: seed {seed} maps to no window")
+
+everything = {(column, row) for column in range(COLUMNS) for row in range(ROWS)} - blank
+drawable = set().union(*draws.values())
+print(f"judged by full runs: {len(judged)} of the {len(everything)} windows that hold shapes "
+      f"({len(blank)} hold none and are left out)")
+print(f"scanned seeds: {len(draws)}, drawing {len(drawable | judged)} windows with those judged")
+
+# How often each window is drawn over the scanned seeds
+counts = {window: sum(window in drawn for drawn in draws.values()) for window in everything}
+
+left = everything - judged
+picked = []
+while left & drawable and len(picked) < limit:
+    seed = max(sorted(draws), key=lambda s: len(draws[s] & left))
+    gain = draws[seed] & left
+    picked.append(seed)
+    left -= gain
+    print(f"seed {seed}: {len(gain)} new windows, {len(everything) - len(left)} covered")
+print("picked: " + " ".join(str(seed) for seed in picked))
+never = sorted(everything - judged - drawable, key=lambda w: (-w[1], w[0]))
+print(f"never drawn by a scanned seed and not judged: {len(never)}")
+print(f"left unjudged after the picked seeds: {len(left)}")
+
+
+def contents(def_path, lef_folder):
+    """Logic cells and macro share of each window, from the DEF"""
+    die = None
+    scale = 1000
+    macros = []
+    cells = {}
+    for line in open(def_path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            scale = int(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+            die = (numbers[2] / scale, numbers[3] / scale)
+        match = re.match(r"\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if not match:
+            continue
+        master = match.group(2)
+        x = int(match.group(3)) / scale
+        y = int(match.group(4)) / scale
+        lef = Path(lef_folder, master + ".lef")
+        if master.startswith("fake") and lef.exists():
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read_text())
+            width, height = float(size.group(1)), float(size.group(2))
+            if match.group(5) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((x, y, x + width, y + height))
+        elif not re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            cells[(x, y)] = cells.get((x, y), 0) + 1
+    if die is None:
+        sys.exit(f"FAIL: no DIEAREA in {def_path}")
+    width = die[0] / COLUMNS
+    height = die[1] / ROWS
+    count = {}
+    for (x, y), number in cells.items():
+        window = (min(int(x / width), COLUMNS - 1), min(int(y / height), ROWS - 1))
+        count[window] = count.get(window, 0) + number
+    share = {}
+    for column in range(COLUMNS):
+        for row in range(ROWS):
+            x0, y0 = column * width, row * height
+            covered = 0.0
+            for a0, b0, a1, b1 in macros:
+                dx = min(x0 + width, a1) - max(x0, a0)
+                dy = min(y0 + height, b1) - max(y0, b0)
+                if dx > 0 and dy > 0:
+                    covered += dx * dy
+            share[(column, row)] = covered / (width * height)
+    return count, share
+
+
+if len(sys.argv) == 6:
+    count, share = contents(sys.argv[4], sys.argv[5])
+    print("\nwindows never drawn, with their logic cells and the share under a macro")
+    for window in never:
+        print(f"  column {window[0]:2d}, row {window[1]:2d}: {count.get(window, 0):4d} cells, "
+              f"{100 * share[window]:3.0f}% macro")
+    drawn_cells = sorted(count.get(w, 0) for w in drawable | judged)
+    print(f"drawn or judged windows: fewest logic cells {drawn_cells[0]}, median "
+          f"{drawn_cells[len(drawn_cells) // 2]}")
+
+print("\ndraws per window over the scanned seeds, rows from north to south (. none, + 10 or more,"
+      " e no shape)")
+for row in reversed(range(ROWS)):
+    line = ""
+    for column in range(COLUMNS):
+        count = counts[(column, row)]
+        if (column, row) in blank:
+            line += "e"
+        else:
+            line += "." if count == 0 else ("+" if count >= 10 else str(count))
+    print(f"{row:3d} {line}")
