@@ -212,9 +212,10 @@ signoff-release:
 	exit $$status
 
 # The deck's check on further random draws of windows, side by side at two
-# threads a draw, and the windows that the draws covered
-DRC_SEEDS    := 1 2 3 4
-DRC_PARALLEL := 4
+# threads a draw, and the windows that the draws covered. The seeds are
+# those of runs 10 and 11: 1 to 4, then those that make drc-pick chose.
+DRC_SEEDS    := 1 2 3 4 18 12 27 21 15 25 11 40 8 42 10 14 95 54 57 58 70 19 29
+DRC_PARALLEL := 6
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 drc-draws: finish
@@ -228,7 +229,7 @@ drc-draws: finish
 # check writes before its deck starts (the runs are stopped there and judge
 # nothing), and the seeds that together cover the windows not yet judged by
 # the sign-off run's draw and the draws of DRC_SEEDS
-DRC_SCAN_SEEDS := 1 $(shell seq 5 124)
+DRC_SCAN_SEEDS := 1 $(shell seq 5 186)
 DRC_SCAN_JOBS  := 12
 DRC_MAIN       := $(BUILD)/signoff/lka
 

@@ -131,18 +131,28 @@ if len(sys.argv) == 6:
     for window in never:
         print(f"  column {window[0]:2d}, row {window[1]:2d}: {count.get(window, 0):4d} cells, "
               f"{100 * share[window]:3.0f}% macro")
+    print(f"\nseeds of {len(draws)} that draw a window, by what the window holds")
+    groups = [("no logic cell, half or more under a macro", lambda w: count.get(w, 0) == 0 and share[w] >= 0.5),
+              ("no logic cell, less under a macro", lambda w: count.get(w, 0) == 0 and share[w] < 0.5),
+              ("1 to 99 logic cells", lambda w: 0 < count.get(w, 0) < 100),
+              ("100 logic cells or more", lambda w: count.get(w, 0) >= 100)]
+    for name, member in groups:
+        numbers = sorted(counts[w] for w in everything if member(w))
+        if numbers:
+            print(f"  {name}: {len(numbers)} windows, drawn by {numbers[0]} to {numbers[-1]} seeds, "
+                  f"median {numbers[len(numbers) // 2]}")
     drawn_cells = sorted(count.get(w, 0) for w in drawable | judged)
     print(f"drawn or judged windows: fewest logic cells {drawn_cells[0]}, median "
           f"{drawn_cells[len(drawn_cells) // 2]}")
 
 print("\ndraws per window over the scanned seeds, rows from north to south (. none, + 10 or more,"
-      " e no shape)")
+      " - no shape)")
 for row in reversed(range(ROWS)):
     line = ""
     for column in range(COLUMNS):
-        count = counts[(column, row)]
         if (column, row) in blank:
-            line += "e"
+            line += "-"
         else:
+            count = counts[(column, row)]
             line += "." if count == 0 else ("+" if count >= 10 else str(count))
     print(f"{row:3d} {line}")

@@ -27,7 +27,7 @@
 # and the keep-out's marker (inside the keep-out) has nothing to judge. The
 # check still writes a clip for it, with one or two cells from beyond the
 # grown box and no wiring. Such a clip is counted as a drawn empty window,
-# which one of them is not known, and it is shown as "e" on the map. Any
+# which one of them is not known, and it is shown as "-" on the map. Any
 # other clip that matches no window, or two clips of one run that match the
 # same window, fail the script.
 #
@@ -49,6 +49,7 @@ SIDE_TOLERANCE = 0.15
 POINTER_LAYERS = range(25, 91)
 CELL_MARKERS = (88,)
 BACKGROUND = (235, 31)
+SYMBOLS = "0123456789abcdefghijklmnopqrstuvwxyz"
 
 args = sys.argv[1:]
 csv = None
@@ -226,12 +227,16 @@ if csv:
             file.write(f"(no shape),{column},{row}\n")
 print(f"union: {len(union)} of the {COLUMNS * ROWS - len(empty_windows)} windows that hold shapes; "
       f"{len(empty_windows)} windows hold none, and {max(empties.values())} of them were drawn in one run at most")
-print("\nrows from north to south, columns from west to east; the number is the first run that covered it,"
-      "\ne a window with no shape")
+print("\nrows from north to south, columns from west to east; the symbol is the first run that covered it,"
+      "\n- a window with no shape")
 names = list(covered)
+if len(names) > len(SYMBOLS):
+    sys.exit(f"FAIL: more than {len(SYMBOLS)} runs for the map")
+for number, run in enumerate(names):
+    print(f"  {SYMBOLS[number]}: {run}, {len(covered[run] - set().union(*[covered[n] for n in names[:number]]))} new")
 for row in reversed(range(ROWS)):
     line = ""
     for column in range(COLUMNS):
-        first = next((str(number) for number, run in enumerate(names) if (column, row) in covered[run]), ".")
-        line += "e" if (column, row) in empty_windows else first
+        first = next((SYMBOLS[number] for number, run in enumerate(names) if (column, row) in covered[run]), ".")
+        line += "-" if (column, row) in empty_windows else first
     print(f"{row:3d} {line}")
