@@ -55,11 +55,15 @@ What stays open or unchecked in release 1.1:
 - The SRAM macros have typical timing views and Liberty power only. Slack at
   the macros, power and IR drop are estimates, although the IR analysis adds
   the specified SRAM power at the measured enable rates.
-- The sign-off DRC deck judged 72 of the die's 357 windows in run 10. With
-  four more random draws on the same layout (`make drc-draws`), 195 windows
-  were judged, all without a marker, and the other 162 by no draw, among
-  them both east columns. Forty draws were not run. Markers of the rules
-  that stock blocks break too are not judged.
+- DRC over the die (run 11, `runs/11_drc_cover.rst`): the sign-off DRC
+  deck judges 72 of the die's 357 windows a draw. 24 draws on the release
+  layout (run 10's and 23 seeds, `make drc-draws`) judged 292 of the 351
+  windows that hold shapes, all without a marker; six windows inside the
+  keep-out hold no shape. The other 59 were judged by no draw: the draw
+  favours windows with content, and 17 of them, under macros or with fill
+  only, were drawn by none of 183 scanned seeds (`make drc-scan`), so no
+  number of draws from those seeds covers them. Forty draws were not run. Markers of the rules that stock
+  blocks break too are not judged.
 - Mutants of both draws that survive: 6 and 27 change no output by
   reasoning, but their proofs gave no answer; 26 changes only when records
   leave after a fabric reset, which the specification leaves free; 90, 92
@@ -154,7 +158,8 @@ through placement with equivalence and early sign-off, releases 1.0, 1.0.1
 and 1.1. The RTL of release 1.1 is commit `f12199d`. The floorplan holds
 the frozen die of 209.250 x 161.460 um and core of 207.090 x 159.300 um
 (since commit `072218a`; before it the die followed the cell area). The
-figures of this README come from run 10 unless a release names its own run.
+figures of this README come from run 10 unless a release names its own run;
+the DRC cover comes from run 11, on the layout of release 1.1.
 
 Weak points besides those listed under the release, none of which fails a
 check:
@@ -203,7 +208,9 @@ committed.
 | `signoff run signoff/lka.toml` | the whole sign-off |
 | `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks (`SIGNOFF_JOBS` sets the sign-off's jobs) |
 | `make signoff-release` | the release bars on the same build, with the wall times of its tool runs |
-| `make drc-draws` | the sign-off DRC deck on four more random window draws, and a map of the windows covered |
+| `make drc-draws` | the sign-off DRC deck on the 23 further window draws of runs 10 and 11, and a map of the windows they judged |
+| `make drc-scan` | which windows each of 183 seeds of the DRC draw picks, from the clips written before the deck starts (the runs are stopped there) |
+| `make drc-pick` | the union of the judged draws and the seeds that would add most to it, with the windows that no scanned seed draws |
 | `bash .ci/run` | the landing checks |
 
 A stage is redone only when the content of its inputs changes.
