@@ -17,9 +17,10 @@ All draws ran on the main build's layout, whose DEF and database are
 byte-equal to run 10's (sign-off's input hashes) and whose GDS holds the
 same layout (KLayout's layout comparison; the files' bytes differ from the
 header's time stamp on). Each draw is ``signoff run signoff/lka.toml --only drc --seed N -j
-2`` (``make drc-draws``), two threads a draw. Commits: the scripts at
-``4f6bc87`` and after, as named below; the layout is that of release 1.1
-(``12a9a5e``).
+2`` (``make drc-draws``), two threads a draw. The layout is that of
+release 1.1 (``12a9a5e``); the window mapping and the scan are those of
+commit ``4f6bc87``, the map's symbols and the pick's table those of
+``bd5621f``.
 
 Which window a clip is
 ======================
