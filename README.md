@@ -62,8 +62,11 @@ What stays open or unchecked in release 1.1:
   keep-out hold no shape. The other 59 were judged by no draw: the draw
   favours windows with content, and 17 of them, under macros or with fill
   only, were drawn by none of 183 scanned seeds (`make drc-scan`), so no
-  number of draws from those seeds covers them. Forty draws were not run. Markers of the rules that stock
-  blocks break too are not judged.
+  number of draws from those seeds covers them. Forty draws were not run.
+  Markers of the rules that stock blocks break too are not judged.
+- The enable check (`make enable-asserts`) has required, since commit
+  `8d70e81`, that each taken-out term fails the assertion that its patch
+  names; run 10 ran the earlier form, which took any failed assertion.
 - Mutants of both draws that survive: 6 and 27 change no output by
   reasoning, but their proofs gave no answer; 26 changes only when records
   leave after a fabric reset, which the specification leaves free; 90, 92
