@@ -26,6 +26,10 @@ EQUIVALENCE_MUTANT = tools/eqcheck_mutant.sh
 # check or assertion
 SIMULATE = poppy sim --threads 2
 
+# Failed assertions in a simulation log: $(FAILED_ASSERTS) LOG prints
+# FILE:LINE of each
+FAILED_ASSERTS = tools/failed_asserts.sh
+
 # Verilator-compatible builds of the simulator: VERILATE OPTIONS FILES..
 # builds a binary that writes SAIF activity with --trace-saif
 VERILATE = poppy verilate
