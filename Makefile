@@ -466,8 +466,9 @@ run-times-fails:
 # enable. The bad case takes out a term that another one covers, so no
 # assertion fails and the check must.
 enable-asserts:
-	$(call run_check,enable_asserts,scripts/enable_asserts.sh $(CHECKS)/enables tests/enables $(SIMULATE))
+	$(call run_check,enable_asserts,scripts/enable_asserts.sh $(CHECKS)/enables tests/enables \
+	    $(FAILED_ASSERTS) $(SIMULATE))
 
 enable-asserts-fails:
 	$(call expect_fail,enable_asserts_bad,scripts/enable_asserts.sh $(CHECKS)/enables_bad tests/cases/enables_bad \
-	    $(SIMULATE))
+	    $(FAILED_ASSERTS) $(SIMULATE))

@@ -4,16 +4,18 @@
 # Clock enable assertions against enables with a term taken out
 # ----------------------------------------------------------------------------
 
-# Usage: enable_asserts.sh WORK PATCH_FOLDER SIMULATOR...
+# Usage: enable_asserts.sh WORK PATCH_FOLDER FAILED_ASSERTS SIMULATOR...
 # The bench's workload run must pass on the RTL as it is. Each patch in
 # PATCH_FOLDER, applied to a copy, must fail the assertion that its header
 # names ("expect: PROPERTY") in the run that it names ("run: +test=NAME",
-# else the workload run). The simulator reports a failed assertion by file
-# and line; the property is read from that line of the patched copy.
+# else the workload run). FAILED_ASSERTS LOG lists the file and line of each
+# failed assertion in a run's log; the property is read from that line of
+# the patched copy.
 set -u
 work=$1
 folder=$2
-shift 2
+failed_asserts=$3
+shift 3
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -57,9 +59,13 @@ for patch in $patches; do
     (cd "$copy" && "$@" --timescale 1ns/1ps $rtl -f tb/bench.f --top lka_tb ${plusargs:-+test=workload}) \
         > "$copy/run.log" 2>&1
     # Every distinct file:line of a failed assertion, and its property
+    if ! places=$("$failed_asserts" "$copy/run.log"); then
+        echo "FAIL $name: the log of failed assertions could not be read ($copy/run.log)"
+        status=1
+        continue
+    fi
     failed=""
-    for place in $(grep -o '[A-Za-z0-9_/.]*\.sv:[0-9]*: \[ProcAssertFail\]' "$copy/run.log" \
-                   | sed 's/: \[ProcAssertFail\]//' | sort -u); do
+    for place in $places; do
         line=$(sed -n "${place##*:}p" "$copy/${place%:*}")
         property=$(echo "$line" | sed -n 's/.*assert property *( *\([A-Za-z0-9_]*\) *).*/\1/p')
         failed="$failed ${property:-$place}"
