@@ -199,7 +199,19 @@ by the scan (134, 183, 38, 65, 114, 133, 164, 172, 6, 24, 28, 35, 36, 49,
 52, 55) would add 26 windows, up to 318, and the 16 after them one window
 each, up to 334.
 
-No marker was found in any draw, so nothing needed a fix in the flow.
+No marker was found in any draw, so nothing needed a fix in the flow. The
+check's report of one draw (seed 95, ``build/signoff_drc_95.log``), as the
+others read but for the time and the stock markers (13 to 15 rules):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3493 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x28, fakeram_256x128, fakeram_256x64, fakeregfile_128x64
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+           note: 107432 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The three items are ``gds/wires`` and ``gds/cells`` (the GDS against the
+database) and ``deck`` ("ran 258 rules").
 
 What was not done
 =================
