@@ -238,6 +238,7 @@ drc-scan: finish
 	    $(DRC_SCAN_SEEDS)
 
 drc-pick:
+	mkdir -p $(BUILD)/drc_scan
 	$(PYTHON_KLAYOUT) scripts/drc_windows.py --csv $(BUILD)/drc_scan/judged.csv $(RESULTS)/6_final.gds $(DRC_MAIN) \
 	    $(addprefix $(BUILD)/signoff_drc_,$(DRC_SEEDS)) > $(BUILD)/drc_scan/judged.map
 	$(PYTHON_KLAYOUT) scripts/drc_seed_pick.py $(BUILD)/drc_scan/judged.csv $(BUILD)/drc_scan 40 $(RESULTS)/6_final.def \
