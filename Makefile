@@ -232,6 +232,9 @@ drc-draws: finish
 DRC_SCAN_SEEDS := 1 $(shell seq 5 186)
 DRC_SCAN_JOBS  := 12
 DRC_MAIN       := $(BUILD)/signoff/lka
+# At most 40 draws in all: the sign-off run's and those of DRC_SEEDS
+DRC_DRAWS_MAX  := 40
+DRC_PICK_LIMIT  = $(shell echo $$(($(DRC_DRAWS_MAX) - 1 - $(words $(DRC_SEEDS)))))
 
 drc-scan: finish
 	PYTHON_KLAYOUT=$(PYTHON_KLAYOUT) scripts/drc_seed_scan.sh $(BUILD)/drc_scan $(DRC_SCAN_JOBS) $(RESULTS)/6_final.gds \
@@ -241,7 +244,7 @@ drc-pick:
 	mkdir -p $(BUILD)/drc_scan
 	$(PYTHON_KLAYOUT) scripts/drc_windows.py --csv $(BUILD)/drc_scan/judged.csv $(RESULTS)/6_final.gds $(DRC_MAIN) \
 	    $(addprefix $(BUILD)/signoff_drc_,$(DRC_SEEDS)) > $(BUILD)/drc_scan/judged.map
-	$(PYTHON_KLAYOUT) scripts/drc_seed_pick.py $(BUILD)/drc_scan/judged.csv $(BUILD)/drc_scan 40 $(RESULTS)/6_final.def \
+	$(PYTHON_KLAYOUT) scripts/drc_seed_pick.py $(BUILD)/drc_scan/judged.csv $(BUILD)/drc_scan $(DRC_PICK_LIMIT) $(RESULTS)/6_final.def \
 	    $(FLOW_HOME)/platforms/asap7/lef | tee $(BUILD)/drc_scan/pick.txt
 
 # ----------------------------------------------------------------------------

@@ -9,12 +9,15 @@
 # JUDGED_CSV lists the windows that full runs of the check judged (written by
 # drc_windows.py --csv). SCAN_FOLDER holds seed_SEED.csv for each scanned
 # seed (drc_seed_scan.sh). Seeds are taken greedily, each time the one that
-# draws the most windows still unjudged, up to LIMIT seeds (default 35). The
-# windows that no scanned seed draws are listed with their column and row,
-# and, given the final DEF and the folder of the macros' LEFs, with what they
-# hold: logic cells (not fill, decap or taps) and the share under a macro.
+# draws the most windows still unjudged, up to LIMIT seeds (default 35), then
+# one or two picked seeds are swapped for unpicked ones while that covers
+# more; single swaps are also tried from 100 random starts. The windows that
+# no scanned seed draws are listed with their column and row, and, given the
+# final DEF and the folder of the macros' LEFs, with what they hold: logic
+# cells (not fill, decap or taps) and the share under a macro.
 
 import csv
+import random
 import re
 import sys
 from pathlib import Path
@@ -24,7 +27,7 @@ ROWS = 17
 
 if len(sys.argv) not in (3, 4, 6):
     sys.exit("usage: drc_seed_pick.py JUDGED_CSV SCAN_FOLDER [LIMIT [DEF LEF_FOLDER]]")
-limit = int(sys.argv[3]) if len(sys.argv) >= 4 else 35
+limit = max(0, int(sys.argv[3])) if len(sys.argv) >= 4 else 35
 
 
 blank = set()
@@ -63,14 +66,77 @@ print(f"scanned seeds: {len(draws)}, drawing {len(drawable | judged)} windows wi
 counts = {window: sum(window in drawn for drawn in draws.values()) for window in everything}
 
 left = everything - judged
+
+
+def covered(seeds):
+    """Windows not yet judged that the seeds draw"""
+    return set().union(set(), *(draws[s] for s in seeds)) & left
+
+
+# Greedy: each time the seed that draws the most windows still unjudged
 picked = []
-while left & drawable and len(picked) < limit:
-    seed = max(sorted(draws), key=lambda s: len(draws[s] & left))
-    gain = draws[seed] & left
-    picked.append(seed)
-    left -= gain
-    print(f"seed {seed}: {len(gain)} new windows, {len(everything) - len(left)} covered")
-print("picked: " + " ".join(str(seed) for seed in picked))
+while covered(picked) != left & drawable and len(picked) < limit:
+    picked.append(max(sorted(draws), key=lambda s: len(draws[s] & (left - covered(picked)))))
+# Then swaps: one or two picked seeds are replaced by as many unpicked ones
+# while that covers more (lowest seeds first, so the result depends on the
+# scan alone). Only seeds that draw an unjudged window are tried.
+useful = [seed for seed in sorted(draws) if draws[seed] & left]
+
+
+def better(picked, pairs):
+    """A swap of one seed, or of two given pairs, that covers more, or None"""
+    best = len(covered(picked))
+    others = [seed for seed in useful if seed not in picked]
+    for place in range(len(picked)):
+        for seed in others:
+            trial = picked[:place] + [seed] + picked[place + 1:]
+            if len(covered(trial)) > best:
+                return trial
+    if not pairs:
+        return None
+    for first in range(len(picked)):
+        for second in range(first + 1, len(picked)):
+            kept = [s for i, s in enumerate(picked) if i not in (first, second)]
+            base = covered(kept)
+            for i, one in enumerate(others):
+                for two in others[i + 1:]:
+                    if len(base | ((draws[one] | draws[two]) & left)) > best:
+                        return kept + [one, two]
+    return None
+
+
+def climb(picked, pairs):
+    """Swaps while one covers more"""
+    trial = better(picked, pairs)
+    while trial is not None:
+        picked = trial
+        trial = better(picked, pairs)
+    return picked
+
+
+# Single swaps from 100 random starts too (a fixed generator seed, so the
+# pick repeats); the best start wins, the greedy one on a tie, and gets the
+# pair swaps last
+picked = climb(picked, False)
+generator = random.Random(1)
+for start in range(100):
+    trial = climb(generator.sample(useful, min(len(picked), len(useful))), False)
+    if len(covered(trial)) > len(covered(picked)):
+        picked = trial
+picked = climb(picked, True)
+# In the order of a greedy pick among them
+ordered = []
+while len(ordered) < len(picked):
+    ordered.append(max([s for s in picked if s not in ordered],
+                       key=lambda s: len(draws[s] & (left - covered(ordered)))))
+picked = ordered
+done = set()
+for seed in picked:
+    gain = draws[seed] & left - done
+    done |= gain
+    print(f"seed {seed}: {len(gain)} new windows, {len(everything) - len(left) + len(done)} covered")
+print(f"picked ({len(picked)} of at most {limit}): " + " ".join(str(seed) for seed in picked))
+left -= done
 never = sorted(everything - judged - drawable, key=lambda w: (-w[1], w[0]))
 print(f"never drawn by a scanned seed and not judged: {len(never)}")
 print(f"left unjudged after the picked seeds: {len(left)}")
