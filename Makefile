@@ -229,7 +229,7 @@ drc-draws: finish
 # check writes before its deck starts (the runs are stopped there and judge
 # nothing), and the seeds that together cover the windows not yet judged by
 # the sign-off run's draw and the draws of DRC_SEEDS
-DRC_SCAN_SEEDS := 1 $(shell seq 5 186)
+DRC_SCAN_SEEDS := 1 $(shell seq 5 306)
 DRC_SCAN_JOBS  := 12
 DRC_MAIN       := $(BUILD)/signoff/lka
 # At most 40 draws in all: the sign-off run's and those of DRC_SEEDS

@@ -49,7 +49,7 @@ SIDE_TOLERANCE = 0.15
 POINTER_LAYERS = range(25, 91)
 CELL_MARKERS = (88,)
 BACKGROUND = (235, 31)
-SYMBOLS = "0123456789abcdefghijklmnopqrstuvwxyz"
+SYMBOLS = "0123456789abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ"
 
 args = sys.argv[1:]
 csv = None

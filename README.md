@@ -212,7 +212,7 @@ committed.
 | `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks (`SIGNOFF_JOBS` sets the sign-off's jobs) |
 | `make signoff-release` | the release bars on the same build, with the wall times of its tool runs |
 | `make drc-draws` | the sign-off DRC deck on the 23 further window draws of runs 10 and 11, and a map of the windows they judged |
-| `make drc-scan` | which windows each of 183 seeds of the DRC draw picks, from the clips written before the deck starts (the runs are stopped there) |
+| `make drc-scan` | which windows each of 303 seeds of the DRC draw picks, from the clips written before the deck starts (the runs are stopped there) |
 | `make drc-pick` | the union of the judged draws and the seeds that would add most to it, with the windows that no scanned seed draws |
 | `bash .ci/run` | the landing checks |
 
