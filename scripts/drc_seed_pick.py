@@ -11,10 +11,11 @@
 # seed (drc_seed_scan.sh). Seeds are taken greedily, each time the one that
 # draws the most windows still unjudged, up to LIMIT seeds (default 35), then
 # one or two picked seeds are swapped for unpicked ones while that covers
-# more; single swaps are also tried from 100 random starts. The windows that
-# no scanned seed draws are listed with their column and row, and, given the
-# final DEF and the folder of the macros' LEFs, with what they hold: logic
-# cells (not fill, decap or taps) and the share under a macro.
+# more; single swaps are also tried from 100 random starts. Given the final
+# DEF and the folder of the macros' LEFs, the windows that stay unjudged
+# after the picked seeds are listed with what they hold, logic cells (not
+# fill, decap or taps) and the share under a macro, and with the number of
+# scanned seeds that draw them (0 for one that no scanned seed draws).
 
 import csv
 import random
@@ -193,10 +194,11 @@ def contents(def_path, lef_folder):
 
 if len(sys.argv) == 6:
     count, share = contents(sys.argv[4], sys.argv[5])
-    print("\nwindows never drawn, with their logic cells and the share under a macro")
-    for window in never:
+    print("\nwindows left unjudged after the picked seeds, with their logic cells, the share under a macro"
+          "\nand the number of scanned seeds that draw them")
+    for window in sorted(left, key=lambda w: (-w[1], w[0])):
         print(f"  column {window[0]:2d}, row {window[1]:2d}: {count.get(window, 0):4d} cells, "
-              f"{100 * share[window]:3.0f}% macro")
+              f"{100 * share[window]:3.0f}% macro, {counts[window]:3d} seeds")
     print(f"\nseeds of {len(draws)} that draw a window, by what the window holds")
     groups = [("no logic cell, half or more under a macro", lambda w: count.get(w, 0) == 0 and share[w] >= 0.5),
               ("no logic cell, less under a macro", lambda w: count.get(w, 0) == 0 and share[w] < 0.5),
