@@ -213,17 +213,24 @@ signoff-release:
 
 # The deck's check on further random draws of windows, side by side at two
 # threads a draw, and the windows that the draws covered. The seeds are
-# those of runs 10 and 11: 1 to 4, then those that make drc-pick chose.
-DRC_SEEDS    := 1 2 3 4 18 12 27 21 15 25 11 40 8 42 10 14 95 54 57 58 70 19 29
+# those of runs 10, 11 and 12: 1 to 4, then those that make drc-pick chose.
+DRC_SEEDS    := 1 2 3 4 18 12 27 21 15 25 11 40 8 42 10 14 95 54 57 58 70 19 29 \
+                200 306 134 38 106 158 164 173 196 302 226 234 24 37 253 6
 DRC_PARALLEL := 6
+# Seeds of DRC_SEEDS whose full draw ran in an earlier build of the same
+# layout: drc-draws leaves them out, and drc-pick takes their windows from
+# the scan (make drc-scan DRC_SCAN_SEEDS="$(DRC_JUDGED_BEFORE)"). Empty by
+# default, so that a build from the sources judges every draw.
+DRC_JUDGED_BEFORE ?=
+DRC_RUN = $(filter-out $(DRC_JUDGED_BEFORE),$(DRC_SEEDS))
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 drc-draws: finish
-	@echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
+	@echo $(DRC_RUN) | tr ' ' '\n' | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
 	    'signoff run signoff/lka.toml --only drc --seed SEED -j 2 --out $(BUILD)/signoff_drc_SEED \
 	        > $(BUILD)/signoff_drc_SEED.log 2>&1; grep -E "^(PASS|FAIL) +drc" $(BUILD)/signoff_drc_SEED.log \
 	        | sed "s/^/seed SEED: /"; grep -q "^PASS  drc" $(BUILD)/signoff_drc_SEED.log'
-	$(PYTHON_KLAYOUT) scripts/drc_windows.py $(RESULTS)/6_final.gds $(addprefix $(BUILD)/signoff_drc_,$(DRC_SEEDS))
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py $(RESULTS)/6_final.gds $(addprefix $(BUILD)/signoff_drc_,$(DRC_RUN))
 
 # Which windows each seed of a range draws, read from the clips that the
 # check writes before its deck starts (the runs are stopped there and judge
@@ -243,7 +250,8 @@ drc-scan: finish
 drc-pick:
 	mkdir -p $(BUILD)/drc_scan
 	$(PYTHON_KLAYOUT) scripts/drc_windows.py --csv $(BUILD)/drc_scan/judged.csv $(RESULTS)/6_final.gds $(DRC_MAIN) \
-	    $(addprefix $(BUILD)/signoff_drc_,$(DRC_SEEDS)) > $(BUILD)/drc_scan/judged.map
+	    $(foreach seed,$(DRC_SEEDS),$(if $(filter $(seed),$(DRC_JUDGED_BEFORE)),$(BUILD)/drc_scan/seed_$(seed).csv,$(BUILD)/signoff_drc_$(seed))) \
+	    > $(BUILD)/drc_scan/judged.map
 	$(PYTHON_KLAYOUT) scripts/drc_seed_pick.py $(BUILD)/drc_scan/judged.csv $(BUILD)/drc_scan $(DRC_PICK_LIMIT) $(RESULTS)/6_final.def \
 	    $(FLOW_HOME)/platforms/asap7/lef | tee $(BUILD)/drc_scan/pick.txt
 

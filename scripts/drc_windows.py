@@ -4,7 +4,12 @@
 # Die windows that sampled DRC runs covered
 # ----------------------------------------------------------------------------
 #
-# Usage: drc_windows.py [--csv FILE] GDS RUN_FOLDER...
+# Usage: drc_windows.py [--csv FILE] GDS RUN...
+#
+# A RUN is a run folder of the check, or a seed_SEED.csv of drc_seed_scan.sh
+# for a draw whose full run was made in an earlier build: its windows are
+# then read from the scan's mapping of that seed's clips (the draw repeats
+# for a seed on the same GDS), and the map names it as a scan.
 #
 # The die is cut into 21 x 17 equal windows, which is 357 for this die. The
 # check writes each drawn window as a clip (RUN_FOLDER/drc/window*.gds) that
@@ -34,6 +39,7 @@
 # With --csv, the windows are also written as run, column, row, and the
 # windows with no shape with "(no shape)" for the run.
 
+import csv as csv_reader
 import sys
 from pathlib import Path
 
@@ -57,7 +63,7 @@ if args[:1] == ["--csv"]:
     csv = args[1]
     args = args[2:]
 if len(args) < 2:
-    sys.exit("usage: drc_windows.py [--csv FILE] GDS RUN_FOLDER...")
+    sys.exit("usage: drc_windows.py [--csv FILE] GDS RUN...")
 
 full = db.Layout()
 full.read(args[0])
@@ -171,6 +177,18 @@ covered = {}
 empties = {}
 empty_windows = {(c, r) for c in range(COLUMNS) for r in range(ROWS) if empty(c, r)}
 for run in args[1:]:
+    if run.endswith(".csv"):
+        with open(run) as file:
+            windows = {(int(line["column"]), int(line["row"])) for line in csv_reader.DictReader(file)
+                       if line["run"] != "(no shape)"}
+        if not windows:
+            print(f"FAIL: no window in {run}")
+            sys.exit(1)
+        name = f"{run} (scan)"
+        covered[name] = windows
+        empties[name] = 0
+        print(f"{name}: {len(windows)} windows")
+        continue
     clips = sorted(Path(run, "drc").glob("window*.gds"))
     if not clips:
         print(f"FAIL: no window clips in {run}/drc")
