@@ -26,6 +26,7 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 09   b144705   release 1.0.1, clean clone  +0.025 w   w         0.000     +0.007 w    none       0          11,365
 10   12a9a5e   release 1.1, clean clone    +0.026 w   w         0.000     +0.008 w    none       0          11,349
 11   12a9a5e   DRC draws, release 1.1      n/a        n/a       n/a       n/a         n/a        0          n/a
+12   12a9a5e   DRC in forty draws, 1.1     n/a        n/a       n/a       n/a         n/a        0          n/a
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
 An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
@@ -37,7 +38,11 @@ layout by the ``ir`` check, the router and the own checks alone. Run 11
 judged the layout of release 1.1 (commit ``12a9a5e``, the main build's
 layout, equal to run 10's) by 19 further draws of the ``drc`` check alone,
 with the scripts of the commit that records it; its DRC figure is for the
-292 windows that these and run 10's five draws judged.
+292 windows that these and run 10's five draws judged. Run 12 judged the
+same layout (built again from the sources, with views byte-equal to those
+of release 1.1) by the sign-off run's draw and 16 further seeds, with the
+scripts of its record's commit; its DRC figure is for the 324 windows that
+the forty draws of runs 10 to 12 judged.
 ``runs/signoff.csv`` holds the figures of run 10, written by ``signoff run
 --record`` in ``make signoff``.
 

@@ -55,15 +55,18 @@ What stays open or unchecked in release 1.1:
 - The SRAM macros have typical timing views and Liberty power only. Slack at
   the macros, power and IR drop are estimates, although the IR analysis adds
   the specified SRAM power at the measured enable rates.
-- DRC over the die (run 11, `runs/11_drc_cover.rst`): the sign-off DRC
-  deck judges 72 of the die's 357 windows a draw. 24 draws on the release
-  layout (run 10's and 23 seeds, `make drc-draws`) judged 292 of the 351
-  windows that hold shapes, all without a marker; six windows inside the
-  keep-out hold no shape. The other 59 were judged by no draw: the draw
-  favours windows with content, and 17 of them, under macros or with fill
-  only, were drawn by none of 183 scanned seeds (`make drc-scan`), so no
-  number of draws from those seeds covers them. Forty draws were not run.
-  Markers of the rules that stock blocks break too are not judged.
+- DRC over the die (runs 11 and 12, `runs/12_drc_forty.rst`): the
+  sign-off DRC deck judges 72 of the die's 357 windows a draw. Forty draws
+  on the release layout (the sign-off run's and the 39 seeds of
+  `make drc-draws`) judged 324 of the 351 windows that hold shapes, all
+  without a marker; six windows inside the keep-out hold no shape. 27
+  windows were judged by no draw: the draw favours windows with content,
+  22 of them hold no logic cell (fill, or under a macro only straps and
+  vias onto its pins), four hold one to seven logic cells, and five were
+  drawn by none of 303 scanned seeds. Window (8, 16) on the north edge
+  holds 174 logic cells and is unjudged: two of the 303 seeds draw it, and
+  the pick, which counts windows alike, took neither. Markers of the rules
+  that stock blocks break too are not judged.
 - The enable check (`make enable-asserts`) has required, since commit
   `8d70e81`, that each taken-out term fails the assertion that its patch
   names; run 10 ran the earlier form, which took any failed assertion.
@@ -162,7 +165,8 @@ and 1.1. The RTL of release 1.1 is commit `f12199d`. The floorplan holds
 the frozen die of 209.250 x 161.460 um and core of 207.090 x 159.300 um
 (since commit `072218a`; before it the die followed the cell area). The
 figures of this README come from run 10 unless a release names its own run;
-the DRC cover comes from run 11, on the layout of release 1.1.
+the DRC cover comes from run 12 (seeds and scripts of commit `e2e6986`),
+on the layout of release 1.1.
 
 Weak points besides those listed under the release, none of which fails a
 check:
@@ -171,6 +175,12 @@ check:
   shared, which would need a new verification pass after the freeze.
 - Four small hand-written `.def` and `.spef` files in `tests/cases` are the
   bad inputs of the floorplan, clock-tree and power checks.
+- The DRC map (`scripts/drc_windows.py`) infers each clip's window from
+  counts and extents of its shapes within tolerances set for this die; it
+  is not told the window by the check. `scripts/drc_seed_pick.py` reads the
+  DEF and the macros' LEFs itself. In run 12 the 23 draws of runs 10 and 11
+  were not judged again: their verdicts are those runs', their windows come
+  from a scan on run 12's build.
 
 ## Building and checking
 
@@ -211,9 +221,9 @@ committed.
 | `signoff run signoff/lka.toml` | the whole sign-off |
 | `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks (`SIGNOFF_JOBS` sets the sign-off's jobs) |
 | `make signoff-release` | the release bars on the same build, with the wall times of its tool runs |
-| `make drc-draws` | the sign-off DRC deck on the 23 further window draws of runs 10 and 11, and a map of the windows they judged |
+| `make drc-draws` | the sign-off DRC deck on the 39 further window draws of runs 10 to 12, and a map of the windows they judged (`DRC_JUDGED_BEFORE` leaves out seeds judged by an earlier build) |
 | `make drc-scan` | which windows each of 303 seeds of the DRC draw picks, from the clips written before the deck starts (the runs are stopped there) |
-| `make drc-pick` | the union of the judged draws and the seeds that would add most to it, with the windows that no scanned seed draws |
+| `make drc-pick` | the union of the judged draws and the seeds that would add most to it within forty draws, with the windows left unjudged |
 | `bash .ci/run` | the landing checks |
 
 A stage is redone only when the content of its inputs changes.
