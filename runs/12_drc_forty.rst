@@ -42,10 +42,10 @@ Scan of further seeds
 for each seed, stops it once every clip is written and before the deck
 judges any, and maps the clips to windows. On the earlier build, seeds 187
 to 306 were scanned, twelve at a time (40 minutes), so that the scan held
-303 seeds (1 and 5 to 306). Every one of the 303 scans held 72 clips (read from the
-maps). Together with the 24 judged draws, the 303 seeds draw 346 of the 351
-windows; of the 17 windows that none of the first 183 seeds drew, 12 are
-drawn by one or more of the new seeds.
+303 seeds (1 and 5 to 306). Every one of the 303 scans held 72 clips (read
+from the maps). Together with the 24 judged draws, the 303 seeds draw 346
+of the 351 windows; of the 17 windows that none of the first 183 seeds
+drew, 12 are drawn by one or more of the new seeds.
 
 The draw's bias is that of run 11: over 303 seeds, a uniform draw would
 pick each window about 61 times; the windows with 100 logic cells or more
@@ -56,9 +56,9 @@ Pick of the 16 seeds
 ====================
 
 ``make drc-pick`` now asks for as many seeds as forty draws leave (40 less
-the sign-off run's draw and the 23 seeds then in ``DRC_SEEDS``: 16). After the greedy
-pick it swaps one or two picked seeds for unpicked ones while that covers
-more, and tries single swaps from 100 random starts of a fixed generator
+the sign-off run's draw and the 23 seeds then in ``DRC_SEEDS``: 16). After
+the greedy pick it swaps one or two picked seeds for unpicked ones while
+that covers more, and tries single swaps from 100 random starts of a fixed generator
 seed. On run 11's 183 seeds this covers 27 unjudged windows where the
 greedy pick covered 26; on the 303 seeds it picked
 
@@ -86,6 +86,19 @@ drc-scan DRC_SCAN_SEEDS="..." DRC_SCAN_JOBS=1``, 82 minutes), which
 ``make drc-pick`` now reads for the seeds of ``DRC_JUDGED_BEFORE``. The
 scans held 72 clips each, and this run's own draw with the 23 scans gives,
 symbol for symbol, the map of the 292 windows in run 11's record.
+``scripts/drc_windows.py`` fails on a scan file that names no window
+(tried with a header-only file: ``FAIL: no window in ...``, exit 1).
+
+The check's report of the last draw to end (seed 6,
+``build/signoff_drc_6.log``), as the others read but for the time and the
+stock markers:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3079 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x28, fakeram_256x128, fakeram_256x64, fakeregfile_128x64
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+           note: 107353 markers lie in 13 rules that stock blocks break too, and are not judged
 
 =========================  ===========================  ===============  ===========  ================
 Draws                      Seeds                        Check time       New windows  Union (of 351)
@@ -175,15 +188,15 @@ Why they stay unjudged: the check's draw favours windows with content, and
 grid's straps and the vias onto the macro's pins, since the macros are
 black boxes with no layout); four more hold one to seven logic cells. They
 lie along the die's edges, the keep-out and the predictor's and fitter's
-macros. Five were drawn by none of 303 seeds, so no pick from that range
-reaches them. Each of the other 22 was drawn by some scanned seed, but the
-pick, which counts every window alike, reached 32 new windows with its 16
-seeds and found no swap of one or two seeds that covers more; by the scan,
-no set of seeds covers every window in forty draws. Window (8, 16), on the north edge, holds 174
-logic cells and was drawn by two of the 303 seeds, neither of them picked;
-it is the one unjudged window with logic of any size. A pick that weighs
-windows by their logic cells would take one of those two seeds in place of
-a seed that adds one window of fill; that was not done.
+macros. Five were drawn by none of 303 seeds, so by the scan no set of its
+seeds covers every window. Each of the other 22 was drawn by some scanned
+seed, but the pick, which counts every window alike, reached 32 new
+windows with its 16 seeds and found no swap of one or two seeds that
+covers more. Window (8, 16), on the north edge, holds 174 logic cells and
+was drawn by two of the 303 seeds, neither of them picked; it is the one
+unjudged window with more than seven logic cells. A pick that weighs
+windows by their logic cells could take one of those two seeds in place of
+one of the four picked seeds that add one window each; that was not tried.
 
 What was not done
 =================
