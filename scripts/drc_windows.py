@@ -39,7 +39,7 @@
 # With --csv, the windows are also written as run, column, row, and the
 # windows with no shape with "(no shape)" for the run.
 
-import csv as csv_reader
+import csv
 import sys
 from pathlib import Path
 
@@ -58,9 +58,9 @@ BACKGROUND = (235, 31)
 SYMBOLS = "0123456789abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ"
 
 args = sys.argv[1:]
-csv = None
+csv_path = None
 if args[:1] == ["--csv"]:
-    csv = args[1]
+    csv_path = args[1]
     args = args[2:]
 if len(args) < 2:
     sys.exit("usage: drc_windows.py [--csv FILE] GDS RUN...")
@@ -178,8 +178,11 @@ empties = {}
 empty_windows = {(c, r) for c in range(COLUMNS) for r in range(ROWS) if empty(c, r)}
 for run in args[1:]:
     if run.endswith(".csv"):
+        if not Path(run).is_file():
+            print(f"FAIL: no scan file {run}")
+            sys.exit(1)
         with open(run) as file:
-            windows = {(int(line["column"]), int(line["row"])) for line in csv_reader.DictReader(file)
+            windows = {(int(line["column"]), int(line["row"])) for line in csv.DictReader(file)
                        if line["run"] != "(no shape)"}
         if not windows:
             print(f"FAIL: no window in {run}")
@@ -235,8 +238,8 @@ if failed:
     sys.exit(1)
 
 union = set().union(*covered.values())
-if csv:
-    with open(csv, "w") as file:
+if csv_path:
+    with open(csv_path, "w") as file:
         file.write("run,column,row\n")
         for run, windows in covered.items():
             for column, row in sorted(windows):
