@@ -168,7 +168,7 @@ returns zero, and a write to one is ignored. Counters are 16 bits and stop at
 =============  ===================  ======  ============  =========================================
 Address        Name                 Access  Reset         Content
 =============  ===================  ======  ============  =========================================
-0x00           ``ID``               RO      0x4C4B4101    identification
+0x00           ``ID``               RO      0x4C4B4101    identification, 7:0 the revision
 0x01           ``STATUS``           RO                    0 frame open, 1 BIST running, 11:8 LANES
 0x02           ``BIST_STATUS``      RO      0             9:0 failing macros, 12 passed, 13 done,
                                                           14 rejected

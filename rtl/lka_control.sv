@@ -117,7 +117,10 @@ module lka_control #(
     localparam logic [7:0] WIDTH_MAX  = 8'd240;
     localparam logic [7:0] HEIGHT_MAX = 8'd135;
 
-    localparam logic [31:0] ID_VALUE    = 32'h4C4B_4101;
+    // ID: the block's code and release in the upper three bytes, and the
+    // revision in the low byte, which comes from revision cells (below)
+    localparam logic [23:0] ID_CODE     = 24'h4C4B_41;
+    localparam logic [7:0]  REVISION    = 8'h01;
     localparam logic [3:0]  LANES_FIELD = 4'(LANES);
 
     // command kinds
@@ -787,6 +790,30 @@ module lka_control #(
     end
 
     // ------------------------------------------------------------------------
+    // Revision cells
+    // ------------------------------------------------------------------------
+
+    // Each bit of the revision is the output of a tie cell, and a tie cell of
+    // the other value stands beside it with its output open. Both are kept
+    // through synthesis and layout, so that a change of the metal layers
+    // alone, which moves the bit's net from one cell to the other, sets any
+    // revision without new base layers. tie[0] is the low cell's output and
+    // tie[1] the high cell's; the bit reads the one that REVISION names.
+    logic [7:0] revision;
+
+    for (genvar b = 0; b < 8; b++) begin : gen_revision
+        // the cell that the bit does not read has no load
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [1:0] tie;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        TIELOx1_ASAP7_75t_R u_tie0 (.L(tie[0]));
+        TIEHIx1_ASAP7_75t_R u_tie1 (.H(tie[1]));
+
+        assign revision[b] = tie[REVISION[b]];
+    end
+
+    // ------------------------------------------------------------------------
     // Register reads
     // ------------------------------------------------------------------------
 
@@ -835,7 +862,7 @@ module lka_control #(
         if (read_state == READ_PICK) begin
             case (read_addr)
                 ADDR_ID: begin
-                    read_value <= ID_VALUE;
+                    read_value <= {ID_CODE, revision};
                 end
                 ADDR_STATUS: begin
                     read_value <= {20'd0, LANES_FIELD, 6'd0, bist_active, read_frame_open};

@@ -19,9 +19,11 @@ shift 3
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-# The RTL as design.json lists it, and the bench with its models from its
+# The RTL as design.json lists it with the models of the kit cells that it
+# instantiates beyond the bench's, and the bench with its models from its
 # own source list
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv"
+
 status=0
 
 rm -rf "$work" && mkdir -p "$work"

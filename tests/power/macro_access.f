@@ -5,4 +5,6 @@
 
 --timescale 1ns/1ps
 -f tb/bench.f
+sim/TIEHIx1_ASAP7_75t_R.sv
+sim/TIELOx1_ASAP7_75t_R.sv
 tests/power/macro_access.sv

@@ -1,0 +1,12 @@
+// ----------------------------------------------------------------------------
+// TIEHIx1_ASAP7_75t_R.sv
+// Simulation model of the kit's tie-high cell, for the RTL simulations
+// ----------------------------------------------------------------------------
+
+module TIEHIx1_ASAP7_75t_R (
+    output logic H
+);
+
+    assign H = 1'b1;
+
+endmodule

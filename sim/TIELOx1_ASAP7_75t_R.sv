@@ -1,0 +1,12 @@
+// ----------------------------------------------------------------------------
+// TIELOx1_ASAP7_75t_R.sv
+// Simulation model of the kit's tie-low cell, for the RTL simulations
+// ----------------------------------------------------------------------------
+
+module TIELOx1_ASAP7_75t_R (
+    output logic L
+);
+
+    assign L = 1'b0;
+
+endmodule
