@@ -75,6 +75,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 13
 read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical *.u_cell]
 
+# Revision cells: both tie cells of each bit and the bit's net stay as
+# written, so that the bit is not folded into the logic that reads it
+set_dont_touch [get_cells -hierarchical *gen_revision*.u_tie*]
+set_dont_touch [get_nets -hierarchical *gen_revision*.tie*]
+
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
