@@ -89,7 +89,8 @@ do-synth:
 # ----------------------------------------------------------------------------
 
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan_plan.tcl flow/floorplan_size.tcl \
-                   flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl flow/layer_rc.tcl
+                   flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl flow/layer_rc.tcl \
+                   flow/spare_plan.tcl flow/spare_cells.tcl
 
 floorplan: synth
 	$(call when_changed,floorplan,$(FLOORPLAN_INPUTS))
@@ -105,7 +106,7 @@ do-floorplan:
 # placement, repair and detailed placement
 # ----------------------------------------------------------------------------
 
-PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/write_placed.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/revision_place.tcl flow/write_placed.tcl
 
 place: floorplan
 	$(call when_changed,place,$(PLACE_INPUTS))
@@ -484,3 +485,4 @@ enable-asserts:
 enable-asserts-fails:
 	$(call expect_fail,enable_asserts_bad,scripts/enable_asserts.sh $(CHECKS)/enables_bad tests/cases/enables_bad \
 	    $(FAILED_ASSERTS) $(SIMULATE))
+

@@ -622,6 +622,84 @@ at 3 mW, the 256x128 at 5 mW and the register file at 2 mW, at one access per
 cycle, scaled by the highest enable rate among the instances of each kind in
 the workload.
 
+12.3 Spare cells
+----------------
+
+A logic fix after tape-out is made in the metal layers alone, with spare
+cells that stand in the base layers from the first mask set. There are 24
+clusters of 41 cells, 984 cells in all, or about 1.5% of the roughly 64,000
+standard cells that placement holds, tap cells aside. The mix of a cluster
+covers the usual classes of fix, as given in the following table.
+
+=============  ======  =========================  ==========================================================
+Kind           Cells   Master                     Fix
+=============  ======  =========================  ==========================================================
+inverter       6       INVx1 (5), INVx2, LVT      a changed polarity, and with NAND2 or NOR2 any function of
+                                                  two inputs
+NAND2, NOR2    3, 3    NAND2x1, NOR2x1, LVT       a changed gate function
+AOI21, OAI21   2, 2    AOI21x1, OAI21x1, LVT      an added term in a condition or a changed select
+AOI22, OAI22   2, 2    AOI22x1, OAI22x1, LVT      a two-way select, as a mux with an inverter
+XOR2, XNOR2    2, 1    XOR2x1, XNOR2x1, LVT       a compare, a parity or a count bit
+AND2, OR2      2, 2    AND2x2, OR2x2, LVT         an added enable or qualifier of the same polarity
+AO21, OA21     1, 1    AO21x1, OA21x2, LVT        an added term without an inversion
+buffer         3       BUFx2, RVT                 a delay for a hold fix
+buffer         1       BUFx4, LVT                 a long or heavily loaded net driven again
+flop           3       SDFHx1, RVT                a new register bit or pipeline stage
+tie high       1       TIEHIx1, RVT               a new constant 1
+tie low        4       TIELOx1, RVT               one a row, tying every input of the row
+=============  ======  =========================  ==========================================================
+
+The gates are LVT, like most of the logic that synthesis maps, so that a fix
+on a path with the block's least setup slack can still meet timing. The
+hold buffers are RVT, because the slowest buffer that the flow allows gives
+the most delay a cell. The flops are RVT like every flop of the block, and
+the tie cells are the flow's own.
+
+Every input of a spare cell is tied low to the tie-low cell of its row, and
+every output is left open, so a spare cell never switches and draws leakage
+only. A metal change cuts an input off the tie net where it leaves the pin
+and joins it to the new signal. The tie-high cell of a cluster has its
+output open and serves a fix that needs a constant 1.
+
+The spare flops are on no scan chain. Their clock pins are tied low with
+their data, scan-enable and scan-in pins, so they are not sinks of the
+clock tree and cost no clock power. A fix that uses one joins its clock pin
+to the nearest leaf net of its unit's clock in metal. The flop then stays
+off the chains, which leaves that one bit without scan test. Because it is a
+scan flop, it can also be stitched into a chain by a further metal change
+of the neighbouring chain's wiring.
+
+A cluster is 4 rows (1.08 um) high and about 5 um wide, with one free site
+between cells. The clusters' centres are set in the plan so that every
+point of the free core lies within 26 um of one, which keeps every logic
+cell within the target of 30 um with room for the placer's shifts. No
+cluster lies on a macro, its halo or the keep-out, and each centre keeps 3.5
+um from them. The clusters are placed and fixed after the tap cells and
+before global placement, at the free place nearest each planned centre.
+Their gates and tie nets are dont-touch, so repair, buffering and the clock
+tree leave them alone. The spare flops are not dont-touch, because the tree
+builder stops on a dont-touch flop, and no repair step finds a path through
+them to change. The names say what the cells are: ``spare_cNN_KIND_I`` for
+cell ``I`` of a kind in cluster ``NN``, ``spare_cNN_tielo_R`` and net
+``spare_cNN_tie_R`` for row ``R``.
+
+The clusters take 109 um2, about 1% of the cell area, which the floorplan
+counts against the frozen core before placement. The cells at placement then
+fill 53.8% of the frozen core, against a ceiling of 60%.
+
+12.4 Revision cells
+-------------------
+
+The low byte of ``ID`` is the revision, 0x01 in release 1.2. Each of its
+eight bits is the output of a tie cell, with a tie cell of the other value
+beside it and its output open (``u_control.gen_revision[b].u_tie0`` gives 0
+and ``u_tie1`` gives 1). A metal change that moves a bit's net from one cell
+of the pair to the other sets any revision without new base layers. Both
+cells and the bit's net are dont-touch in synthesis and layout, so neither
+is folded into the logic that reads the bit or removed as unused. After
+global placement the open cell is put beside the driving one, and
+legalization keeps the pair together.
+
 13 Budgets
 ==========
 

@@ -60,6 +60,8 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 
+export POST_TAPCELL_TCL   = $(FLOW_DIR)/spare_cells.tcl
+
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
@@ -74,6 +76,7 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/revision_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

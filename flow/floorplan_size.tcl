@@ -7,6 +7,7 @@
 # and the macros at 53% utilization, plus the keep-out, as a 1.3:1
 # rectangle. That size is printed; the die is now the frozen outline.
 source [file join [file dirname [info script]] floorplan_plan.tcl]
+source [file join [file dirname [info script]] spare_plan.tcl]
 
 # The floorplan stage repairs timing before any later stage has barred cells
 set_dont_use $::env(DONT_USE_CELLS)
@@ -31,6 +32,33 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Spare clusters, placed after the tap cells
+set spare_area 0.0
+set cluster_count [expr {[llength $spare_clusters] / 2}]
+foreach {kind master_name count} [concat $spare_mix [list tielo $spare_tie_low $spare_rows]] {
+    set master [$db findMaster $master_name]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set spare_area [expr {$spare_area + $cluster_count * $count * $area}]
+}
+puts [format "floorplan: %d spare clusters, %.1f um2" $cluster_count $spare_area]
+set cell_area [expr {$cell_area + $spare_area}]
+
+# ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+
+# Both tie cells of each revision bit and the bit's net keep their names and
+# connections. Tie repair would otherwise give the bit a cell of its own and
+# remove the open one.
+foreach inst [$block getInsts] {
+    if {[string match {u_control.gen_revision*.u_tie[01]} [string map {\\ {}} [$inst getName]]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+        }
     }
 }
 

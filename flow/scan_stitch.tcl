@@ -72,8 +72,10 @@ proc may_end_chain {inst clock} {
 # ----------------------------------------------------------------------------
 
 set flops [dict create]
+# Spare flops have their clock tied off and stay out of the chains
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     dict lappend flops [clock_port $inst] [list $x $y $inst]
 }

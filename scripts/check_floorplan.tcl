@@ -332,9 +332,16 @@ dict for {clock count} $scan_chains {
     lappend chain_clocks {*}[lrepeat $count $clock]
 }
 
+# Spare flops have their clock tied off and belong on no chain
 set all_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_flop $inst]} { incr all_flops }
+    if {![is_flop $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr all_flops
+    }
 }
 
 set stitched [dict create]
@@ -393,7 +400,8 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
         "[llength $chain] flops[expr {[llength $faults] ? ", [join $faults {, }]" : {}}]"
 }
 
-result [expr {[dict size $stitched] == $all_flops}] "flops on a chain" "[dict size $stitched] of $all_flops"
+result [expr {[dict size $stitched] == $all_flops}] "flops on a chain" \
+    "[dict size $stitched] of $all_flops, $spare_flops spare flops left out"
 dict for {clock counts} $lengths {
     set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
     result [expr {$spread <= 1}] "chain balance on $clock" "lengths [join [lsort -unique $counts] { to }]"

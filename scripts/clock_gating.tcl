@@ -82,6 +82,7 @@ set flops 0
 set gated 0
 set untraced {}
 set root_gates [dict create]
+set spare_flops 0
 set unit_flops [dict create]
 set unit_gated [dict create]
 set unit_roots [dict create]
@@ -103,6 +104,12 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![$master isSequential] || [is_gate $inst]} continue
+
+    # Spare flops have their clock tied off until a metal change uses them
+    if {[string match spare_* $name]} {
+        incr spare_flops
+        continue
+    }
 
     lassign [clock_path [$inst findITerm CLK]] port gates
     incr flops
@@ -206,6 +213,7 @@ puts "FIGURE flops $flops"
 puts "FIGURE gated_flops $gated"
 puts [format "FIGURE gated_flop_share_pct %.2f" $share]
 puts "FIGURE root_gates [llength $named]"
+puts "FIGURE spare_flops_left_out $spare_flops"
 if {$share < $gated_limit_pct} {
     miss [format "gated flop share %.2f%% is under %.0f%%" $share $gated_limit_pct]
 }
