@@ -334,7 +334,7 @@ power-sources: place
         clock-tree-fails reset-sim reset-sim-fails idle-sram idle-sram-fails scan-shift \
         scan-shift-fails power-ratio power-ratio-fails macro-rates macro-rates-fails check-abstract \
         check-abstract-fails run-times run-times-fails signoff-release power-split enable-asserts \
-        enable-asserts-fails
+        enable-asserts-fails spare-cells spare-cells-fails
 
 CHECKS        := $(BUILD)/targets
 CHECK_THREADS := 4
@@ -342,7 +342,7 @@ STITCH_LOG    := $(BUILD)/orfs/logs/asap7/lka/base/3_1_place_gp_skip_io.log
 
 # These read the results of the flow and never run its stages
 TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio macro-rates \
-                check-abstract run-times enable-asserts
+                check-abstract run-times enable-asserts spare-cells
 
 $(TARGET_CHECKS) $(addsuffix -fails,$(TARGET_CHECKS)): override THREADS = $(CHECK_THREADS)
 
@@ -485,4 +485,13 @@ enable-asserts:
 enable-asserts-fails:
 	$(call expect_fail,enable_asserts_bad,scripts/enable_asserts.sh $(CHECKS)/enables_bad tests/cases/enables_bad \
 	    $(FAILED_ASSERTS) $(SIMULATE))
+
+# Spare clusters and revision cells of the final layout: kinds and share,
+# ties and open outputs, reach from every logic cell, and the revision byte
+spare-cells:
+	$(call run_check,spare_cells,env LKA_DB=$(RESULTS)/6_final.odb $(LAYOUT_SHELL) scripts/spare_cells.tcl)
+
+spare-cells-fails:
+	$(call expect_fail,spare_cells_bad,env LKA_DB=tests/cases/spare_cells_bad.def $(LAYOUT_SHELL) \
+	    scripts/spare_cells.tcl)
 
