@@ -334,7 +334,7 @@ power-sources: place
         clock-tree-fails reset-sim reset-sim-fails idle-sram idle-sram-fails scan-shift \
         scan-shift-fails power-ratio power-ratio-fails macro-rates macro-rates-fails check-abstract \
         check-abstract-fails run-times run-times-fails signoff-release power-split enable-asserts \
-        enable-asserts-fails spare-cells spare-cells-fails
+        enable-asserts-fails spare-cells spare-cells-fails picture-units
 
 CHECKS        := $(BUILD)/targets
 CHECK_THREADS := 4
@@ -495,3 +495,7 @@ spare-cells-fails:
 	$(call expect_fail,spare_cells_bad,env LKA_DB=tests/cases/spare_cells_bad.def $(LAYOUT_SHELL) \
 	    scripts/spare_cells.tcl)
 
+# Placement of the final layout coloured by unit, with the spare clusters
+# and revision cells marked
+picture-units: finish
+	$(PYTHON_KLAYOUT) scripts/picture_units.py $(RESULTS)/6_final.def $(RESULTS)/6_final_units.png
