@@ -214,3 +214,62 @@ capture, ``test_mode`` stays high, which opens every clock gate, and
 must be held high during shift. No chain ends on a synchronizer's first
 stage. ``make scan-shift`` shifts a pattern through every chain of the final
 netlist. No ATPG pattern set or fault coverage is given with the block.
+
+8 Spare cells and revision cells
+================================
+
+The base layers hold 984 spare cells in 24 clusters, so that a logic fix
+after tape-out needs new metal masks only. Every cluster holds the same 41
+cells in four rows: 6 inverters, 3 NAND2, 3 NOR2, 2 each of AOI21, OAI21,
+AOI22, OAI22, XOR2, AND2 and OR2, one each of XNOR2, AO21 and OA21, three
+BUFx2 (RVT) for hold fixes, one BUFx4, three scan flops (SDFHx1, RVT), a
+tie-high cell and a tie-low cell for each row. Gates are LVT. The kinds,
+their reasons and the placement rules are in section 12.3 of the
+specification. The clusters' lower-left corners are given in the following
+table, in um from the die's origin. Each cluster is about 4.8 x 1.08 um.
+
+=======  ================  =======  ================  =======  ================
+Cluster  Lower left        Cluster  Lower left        Cluster  Lower left
+=======  ================  =======  ================  =======  ================
+c00      9.612, 108.270    c08      71.604, 52.380    c16      137.592, 99.360
+c01      11.610, 61.290    c09      86.616, 74.250    c17      142.614, 144.450
+c02      18.576, 145.260   c10      87.588, 12.420    c18      146.610, 60.210
+c03      29.592, 19.440    c11      95.580, 106.380   c19      173.610, 26.460
+c04      46.602, 65.340    c12      98.604, 148.230   c20      176.580, 89.370
+c05      49.356, 105.300   c13      110.592, 47.250   c21      182.574, 146.340
+c06      56.592, 24.300    c14      134.622, 74.250   c22      183.600, 44.280
+c07      60.588, 140.400   c15      136.620, 19.440   c23      184.464, 101.250
+=======  ================  =======  ================  =======  ================
+
+Instances are named ``spare_cNN_KIND_I`` (``spare_c07_nand2_2`` is the third
+NAND2 of cluster 7). Row ``R`` of a cluster has the tie-low cell
+``spare_cNN_tielo_R``, whose net ``spare_cNN_tie_R`` ties every input of
+that row, clock pins of the flops included. Every spare output is open.
+Every logic cell of the release 1.2 layout is within 24.4 um of a cluster,
+so a fix finds each kind of cell within that distance.
+
+A fix in metal proceeds as follows.
+
+1. Pick the nearest cluster with the cells that the fix needs, and keep its
+   tie-high cell in mind for a new constant 1.
+2. Cut each input that the fix uses off its row's tie net, at the pin, and
+   route it to its new signal. Inputs that the fix does not use stay tied.
+3. Route the cell's output to its loads, after cutting those loads off
+   their old drivers.
+4. For a spare flop, join its clock pin to the nearest leaf net of the
+   unit's clock (the output of a clock gate or a clock buffer that clocks
+   the unit's flops). The flop stays off the scan chains unless the fix
+   also splices it into a chain.
+5. Route the changed nets on M1 to M7 only, extract, and time every mode
+   at both corners, as for the released layout.
+
+The low byte of ``ID`` is the revision, 0x01 in release 1.2. Bit ``b``
+comes from ``u_control.gen_revision[b].u_tie1`` (tie high) or
+``u_tie0`` (tie low), which stand side by side in the middle of the
+control logic. The bit's net (``u_control.gen_revision[b].tie[1]`` for a
+1, ``tie[0]`` for a 0) runs from the driving cell to the register read
+logic, and the other cell drives an unloaded net. A new revision moves each
+changed bit's load pin from one cell's output to its neighbour's, in metal
+alone. The revision should be raised with every metal revision, so that
+software can tell the masks apart. ``make spare-cells`` reports the
+revision that the layout gives, which must equal ``REVISION`` in the RTL.
