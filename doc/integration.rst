@@ -10,8 +10,8 @@ Enkoping-LKA integration notes
 Enkoping-LKA is delivered as one flat hard block, ``lka_top``, in ASAP7. Its
 ports, packets and registers are specified in the Enkoping-LKA interface
 document, and its function and plan in the Enkoping-LKA specification. The
-figures below are those of the release run of release 1.1, run 10
-(``runs/10_release_1_1.rst``), unless another run is named.
+figures below are those of the release run of release 1.2, run 13
+(``runs/13_release_1_2.rst``), unless another run is named.
 
 1 Views
 =======
@@ -106,7 +106,7 @@ M9 straps of their own net under each 16 um bump pad. The M9 obstruction
 covers those ports, so the supplies are meant to join through the bumps and
 not through the chip's router.
 
-Power at SS (0.63 V, 100 C) in the sustained 32-stream workload is 36.8 mW,
+Power at SS (0.63 V, 100 C) in the sustained 32-stream workload is 36.7 mW,
 of which 24.9 mW is macro power. The macro power is what the macros' Liberty
 states plus the specified SRAM power for IR analysis: each kind's specified
 power at one access per cycle times the highest enable rate of its
@@ -114,25 +114,25 @@ instances, measured by ``make macro-rates`` in the workload at load. The
 figures are given in the following table. The access power is thus counted
 twice, in Liberty and here, which is conservative.
 
-=====================  =====================  ==============  =========  ==========
-Macro                  Busiest instance       Rate (/cycle)   Spec (mW)  Added (mW)
-=====================  =====================  ==============  =========  ==========
-``fakeregfile_128x64`` block FIFO, both ports 0.9957          2          1.992
-``fakeram_256x64``     above row              0.1089          3          0.327 each
-``fakeram7_64x28``     above modes            0.0337          3          0.102
-``fakeram_256x128``    fitter sums            0.0075          5          0.038
-=====================  =====================  ==============  =========  ==========
+======================  ======================  ==============  =========  ==========
+Macro                   Busiest instance        Rate (/cycle)   Spec (mW)  Added (mW)
+======================  ======================  ==============  =========  ==========
+``fakeregfile_128x64``  block FIFO, both ports  0.9957          2          1.992
+``fakeram_256x64``      above row               0.1089          3          0.327 each
+``fakeram7_64x28``      above modes             0.0337          3          0.102
+``fakeram_256x128``     fitter sums             0.0075          5          0.038
+======================  ======================  ==============  =========  ==========
 
 At that power the static drop inside the block, fed at the bump pads, is
-1.85% on VDD and 1.88% on VSS, worst at the above-mode macro in the west
+1.89% on VDD and 1.89% on VSS, worst at the above-mode macro in the west
 strip. The requirements allow 3% per rail at 1.25 times full-load power. At
-1.25 times the load the block's own drop scales to about 2.35%, which leaves
+1.25 times the load the block's own drop scales to about 2.37%, which leaves
 about 0.6% of the supply for the chip's package, bumps and grid above the
 block.
 
-Cell power, macros aside, is 15.21 mW at SS at full load in the window of
-``make power-ratio``, 8.68% of it at idle and 34.56% at a quarter of full
-load. The units' root gates and the gates below them are described in the
+Cell power, macros aside, is 15.16 mW at SS at full load in the window of
+``make power-ratio``, 9.10% of it at idle and 34.44% at a quarter of full
+load. The spare cells add 6.8 uW of leakage. The units' root gates and the gates below them are described in the
 Enkoping-LKA specification, section 10.
 
 4 Clocks
@@ -146,8 +146,8 @@ chip's tree.
 ===========  ==============  ==============  ==========  ==========
 Clock        SS mean (ps)    FF mean (ps)    Skew, SS    Skew, FF
 ===========  ==============  ==============  ==========  ==========
-clk_core     372             190             44 ps       25 ps
-clk_fab      204             104             17 ps       10 ps
+clk_core     382             196             45 ps       29 ps
+clk_fab      215             109             30 ps       16 ps
 ===========  ==============  ==============  ==========  ==========
 
 Port budgets count from the mean clock arrival at the port registers, as
@@ -206,7 +206,8 @@ cycles.
 In shift mode, ``test_mode`` and ``test_scan_en`` are high and both clocks
 run at up to 100 MHz. The eight chains run between ``test_scan_in[k]`` and
 ``test_scan_out[k]``: chain 0 on ``clk_fab`` with 575 flops, chains 1 to 7 on
-``clk_core`` with 2,067 or 2,068 flops. Each scan flop passes its data on
+``clk_core`` with 2,067 or 2,068 flops. The 72 spare flops are on no
+chain (section 8). Each scan flop passes its data on
 inverted, so a chain of an odd number of flops gives its pattern back
 inverted. ``test_scan_out[k]`` is low whenever ``test_scan_en`` is low. In
 capture, ``test_mode`` stays high, which opens every clock gate, and

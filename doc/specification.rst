@@ -499,22 +499,22 @@ macro its march. The enable registers reset to open.
 
 The enables and the work that opens them are given in the following table.
 
-=============  ===================================  ==============================================================
-Enable         Gates                                Open, one cycle ahead, while
-=============  ===================================  ==============================================================
-``en_input``   input (core side)                    a block, command or row is pending or moving, or a block is in
-                                                    flight
-``en_intra``   prediction                           a block is offered or taken, prediction has work of its own
-                                                    other than issuing jobs (``busy``), or decision gives final
-                                                    modes or ends a block in the next cycle (``events_due``)
-``en_lanes``   each lane                            neighbors are being built or wait for a load, jobs issue, or
-                                                    a lane holds a job (``lane_work_due`` or a lane's ``busy``)
-``en_decide``  decision                             the lanes' enable is open, decision holds a descriptor or a
-                                                    record (``busy``), or a frame start clears a frame cost
-``en_backend`` fitter, predictor                    a back-end entry is queued or being served
-``en_output``  output (core side)                   a record is pending, in flight or being read
-``en_bist``    BIST                                 a march is requested, running or ending
-=============  ===================================  ==============================================================
+===============  ===================================  ==============================================================
+Enable           Gates                                Open, one cycle ahead, while
+===============  ===================================  ==============================================================
+``en_input``     input (core side)                    a block, command or row is pending or moving, or a block is in
+                                                      flight
+``en_intra``     prediction                           a block is offered or taken, prediction has work of its own
+                                                      other than issuing jobs (``busy``), or decision gives final
+                                                      modes or ends a block in the next cycle (``events_due``)
+``en_lanes``     each lane                            neighbors are being built or wait for a load, jobs issue, or
+                                                      a lane holds a job (``lane_work_due`` or a lane's ``busy``)
+``en_decide``    decision                             the lanes' enable is open, decision holds a descriptor or a
+                                                      record (``busy``), or a frame start clears a frame cost
+``en_backend``   fitter, predictor                    a back-end entry is queued or being served
+``en_output``    output (core side)                   a record is pending, in flight or being read
+``en_bist``      BIST                                 a march is requested, running or ending
+===============  ===================================  ==============================================================
 
 Every enable is open during reset, and every enable but ``en_output`` also
 during a march, since the output unit has no macro. A block is in flight for
@@ -555,7 +555,8 @@ access.
 The design has full scan with 8 chains: chain 0 on ``clk_fab`` and chains 1
 to 7 on ``clk_core``, balanced within a domain and stitched by location after
 the first global placement. No chain mixes clocks or ends on a synchronizer's
-first stage. ``test_scan_out[k]`` is the AND of ``test_scan_en`` and chain
+first stage. The spare flops (section 12.3) are on no chain.
+``test_scan_out[k]`` is the AND of ``test_scan_en`` and chain
 ``k``'s tail. The RTL ties the tails low, so the outputs are constant in
 ``func`` and ``mbist`` and the RTL and the stitched netlist agree with
 ``test_scan_en`` at 0.
@@ -750,19 +751,19 @@ Each unit is one module with its own root clock gate. SRAMs, clock gates and
 synchronizers stand behind wrappers. The units are given in the following
 table.
 
-======================  ==============================  ==========  ===================================================
-Unit                    Module, instance                Clock       Macros
-======================  ==============================  ==========  ===================================================
-Input                   ``lka_input``, ``u_input``      fab, core   block FIFO ``u_block_fifo``
-Prediction              ``lka_intra``, ``u_intra``      core        above row ``u_above_row``, modes ``u_above_mode``
+======================  ====================================  ==========  ===================================================
+Unit                    Module, instance                      Clock       Macros
+======================  ====================================  ==========  ===================================================
+Input                   ``lka_input``, ``u_input``            fab, core   block FIFO ``u_block_fifo``
+Prediction              ``lka_intra``, ``u_intra``            core        above row ``u_above_row``, modes ``u_above_mode``
 Cost lanes              ``lka_lane``, ``gen_lane[i].u_lane``  core
-Decision                ``lka_decide``, ``u_decide``    core
-Curve fitter            ``lka_fitter``, ``u_fitter``    core        history ``u_history0`` to ``3``, sums ``u_sums``
-Predictor               ``lka_predictor``, ``u_predictor``  core    window ``u_window``, trajectory ``u_trajectory``
-Output                  ``lka_output``, ``u_output``    core, fab
-Control                 ``lka_control``, ``u_control``  core
-BIST                    ``lka_bist``, ``u_bist``        core, fab
-======================  ==============================  ==========  ===================================================
+Decision                ``lka_decide``, ``u_decide``          core
+Curve fitter            ``lka_fitter``, ``u_fitter``          core        history ``u_history0`` to ``3``, sums ``u_sums``
+Predictor               ``lka_predictor``, ``u_predictor``    core        window ``u_window``, trajectory ``u_trajectory``
+Output                  ``lka_output``, ``u_output``          core, fab
+Control                 ``lka_control``, ``u_control``        core
+BIST                    ``lka_bist``, ``u_bist``              core, fab
+======================  ====================================  ==========  ===================================================
 
 Each SRAM wrapper holds its macro as ``u_macro``. A single-port wrapper
 (``lka_sram_256x64``, ``lka_sram_256x128``, ``lka_sram_64x28``) gives read data

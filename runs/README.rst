@@ -27,6 +27,7 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 10   12a9a5e   release 1.1, clean clone    +0.026 w   w         0.000     +0.008 w    none       0          11,349
 11   12a9a5e   DRC draws, release 1.1      n/a        n/a       n/a       n/a         n/a        0          n/a
 12   12a9a5e   DRC in forty draws, 1.1     n/a        n/a       n/a       n/a         n/a        0          n/a
+13   9be4246   release 1.2, clean clone    +0.025 w   w         0.000     +0.007 w    none       0          11,585
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
 An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
@@ -43,11 +44,15 @@ same layout (built again from the sources, with views byte-equal to those
 of release 1.1) by the sign-off run's draw and 16 further seeds, with the
 scripts of its record's commit; its DRC figure is for the 324 windows that
 the forty draws of runs 10 to 12 judged.
-``runs/signoff.csv`` holds the figures of run 10, written by ``signoff run
---record`` in ``make signoff``.
+Run 13 is release 1.2, with spare cells and revision cells in the base
+layers. ``runs/signoff.csv`` holds the figures of run 13, written by
+``signoff run --record`` in ``make signoff``.
 
 The layout pictures are ``lka_placed.png`` (run 02, ``make picture``, from
-the placed DEF by ``flow/picture.tcl``) and ``lka_final.png`` (run 10,
+the placed DEF by ``flow/picture.tcl``), ``lka_final.png`` (run 13,
 ``make picture-final``, signal layers of the final GDS by
-``flow/picture_gds.py``), each reduced to 600 pixels wide with ImageMagick
-(``convert -resize 600x -colors 64``).
+``flow/picture_gds.py``) and ``lka_units.png`` (run 13, ``make
+picture-units``, the final placement coloured by unit with the spare
+clusters and revision cells marked, by ``scripts/picture_units.py``). They
+are reduced with ImageMagick (``convert -resize 600x -colors 64``, and
+1000 pixels wide for the unit picture).

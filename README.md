@@ -14,11 +14,79 @@ lanes and ten SRAM macros.
 
 ![Routed layout of lka_top](runs/lka_final.png)
 
-The picture is the routed layout of release 1.1, run 10
-(`runs/10_release_1_1.rst`), signal layers M3 to M7 of the final GDS
+The picture is the routed layout of release 1.2, run 13
+(`runs/13_release_1_2.rst`), signal layers M3 to M7 of the final GDS
 (`make picture-final`): the ten macros show as striped blocks by their pins
 and the straps over them, the south-east keep-out is empty, and the lanes'
-dense routing fills the west and middle of the core.
+dense routing fills the west and middle of the core. The placement of the
+same layout, coloured by unit with the spare clusters and revision cells
+marked, is `runs/lka_units.png` (`make picture-units`).
+
+## Release 1.2
+
+Release 1.2 is commit `9be4246`. Run 13 signs it off: `make signoff` from a
+clean checkout of that commit ended `SIGNOFF PASS` with nothing pending and
+every own check passing and failing on its bad input, and `signoff run
+signoff/lka.toml --release` on the same build ended `SIGNOFF PASS` too. It
+is release 1.1 with spare cells and metal-programmable revision cells in
+the base layers, so that a logic fix after tape-out can be a metal
+revision. Function, throughput and the outline are those of release 1.1.
+
+- 24 clusters of 41 spare cells (984 in all, 1.53% of the placed standard
+  cells) hold inverters, NAND2, NOR2, AOI and OAI gates, XOR2 and XNOR2,
+  AND2, OR2, AO21 and OA21, hold and drive buffers, three scan flops and a
+  tie-high cell each, with every input tied to its row's tie-low cell and
+  every output open. They are fixed before global placement and kept
+  through repair, the clock tree and fill. Every logic cell is within
+  24.4 um of a cluster (target 30 um). Specification sections 12.3 and 12.4
+  give the plan, and `doc/integration.rst` section 8 the names, places and
+  the steps of a metal fix.
+- The low byte of `ID`, the revision, comes from eight tie-cell pairs, one
+  cell of each pair driving the bit and the other beside it with its output
+  open. `ID` still reads 0x4C4B4101. This is the only RTL change (commit
+  `3a28b19`).
+- `make spare-cells` checks the clusters, their ties and open outputs, their
+  reach and the revision byte on the final layout, and fails on a bad case.
+
+The figures against release 1.1 are given in the following table, each from
+its release run.
+
+| Figure | Release 1.1 (run 10) | Release 1.2 (run 13) |
+|---|---|---|
+| Setup slack, worst (`func`, SS) | +0.026 ns | +0.025 ns |
+| Hold slack, worst (`func`, FF) | +0.008 ns | +0.007 ns |
+| Static IR drop, VDD and VSS | 1.85%, 1.88% | 1.89% worst |
+| Quarter-load cell power against full load | 34.56% | 34.44% |
+| Idle cell power against full load | 8.68% | 9.10% |
+| Full-load cell power | 15.21 mW | 15.16 mW |
+| SLVT share | 3.79% | 5.01% |
+| Flops behind clock gates | 97.61%, 11 root gates | 97.61%, 11 root gates |
+| Synthesized cells | 57,943 | 59,597 |
+| Standard cells, final | 69,434 | 71,701, 984 of them spare |
+| Throughput, full load | 16.00 cycles | 16.00 cycles |
+
+The spare cells draw 6.8 uW of leakage at SS. The other changes come from
+synthesis, which took the changed control unit into a netlist with 6% more
+cells in the lanes, and from the layout's repair of it. Idle power rose by
+0.42 points, within the half point allowed, through leakage of the cells
+that repair moved to SLVT (decision and lanes) and the root clock tree; the
+SLVT share stays within the 3.67% to 5.79% of runs 05 to 10. Run 13 gives
+the split by domain and by unit.
+
+What stays open or unchecked in release 1.2:
+
+- No metal fix has been made with the spare cells, and the revision has not
+  been changed in metal. The clusters, their ties and the revision pairs are
+  checked as placed and routed, not by a change that uses them.
+- The spare flops are on no scan chain, and a fix that uses one leaves its
+  bit without scan test unless the fix also stitches it into a chain.
+- DRC on this layout: the sign-off run's draw and five more seeds picked
+  for the spare clusters judged 204 of the 351 windows that hold shapes,
+  with no marker. 20 of the 24 clusters lie in judged windows whole; c02
+  lies in one in part, and c09, c13 and c19 in none. The forty draws of runs
+  10 to 12 were made on the layout of release 1.1 and were not repeated.
+- The open items of release 1.1 below still stand, except the DRC cover,
+  which was measured on the layout of release 1.1.
 
 ## Release 1.1
 
@@ -125,21 +193,21 @@ What stays open or unchecked in release 1.0:
 ## Targets and results
 
 The table gives each target of the specification against the figure of run
-10, from a clean checkout of commit `12a9a5e` (release 1.1).
+13, from a clean checkout of commit `9be4246` (release 1.2).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput, full load | at most 16.0 core cycles a block | 16.00 | sign-off `bench`, run `workload` |
-| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.026 ns setup, +0.008 ns hold | sign-off `slack` |
-| SLVT share of cells | at most 25% | 3.79% | `make slvt` |
-| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 1.85% VDD, 1.88% VSS | sign-off `ir` |
-| Cell power at idle against full load | at most 15% | 8.68% | `make power-ratio` |
-| Cell power at quarter load against full load | at most 40% | 34.56% | `make power-ratio` |
+| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.025 ns setup, +0.007 ns hold | sign-off `slack` |
+| SLVT share of cells | at most 25% | 5.01% | `make slvt` |
+| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 1.89% VDD, 1.89% VSS | sign-off `ir` |
+| Cell power at idle against full load | at most 15% | 9.10% | `make power-ratio` |
+| Cell power at quarter load against full load | at most 40% | 34.44% | `make power-ratio` |
 | Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.61%, one each | `make clock-gating` |
 | No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
 | SRAM power for IR covers the measured enable rates | every kind | every kind | `make macro-rates` |
 | BIST passes on every macro, final netlist | pass | pass, runs `bist` and `faults` | sign-off `gatesim` |
-| Synthesized cells | at most 102,000 | 57,943 | sign-off `size` |
+| Synthesized cells | at most 102,000 | 59,597 | sign-off `size` |
 | Die area of the frozen outline | at most 33,786 um2 | 33,785.5 um2 | sign-off `goals` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `mutants` |
 | Lines and branches covered | at least 90% | 99.57% and 99.03% | sign-off `coverage` |
@@ -147,8 +215,11 @@ The table gives each target of the specification against the figure of run
 | Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
 | Abstract keeps the keep-out free, supplies on M9 | pass | pass | `make check-abstract` |
 | DRC, LVS, routing, grid | clean | clean | sign-off `drc`, `lvs`, `routing`, `grid` |
+| Spare cells, share of placed standard cells | about 1.5%, at least 1% | 1.53% at placement, 1.37% of the final cells | `make spare-cells` |
+| Distance from a logic cell to a spare cluster | at most 30 um | 24.44 um | `make spare-cells` |
+| Revision in `ID`, from the revision cells | 0x01 | 0x01 | `make spare-cells`, sign-off `gatesim` |
 
-Power at SS in the workload is 36.8 mW, of which 24.9 mW is macro
+Power at SS in the workload is 36.7 mW, of which 24.9 mW is macro
 power with the specified SRAM power added (`doc/integration.rst`, section 3).
 
 ## State
@@ -160,21 +231,22 @@ runs, constraints for the `func`, `mbist` and `shift` modes, the layout flow
 from synthesis to GDS with scan insertion and eight chains, the hand-off
 views, timing in every mode and corner, static IR drop at the specified SRAM
 power, DRC, LVS, the floorplan check, the project's own target checks, CI
-through placement with equivalence and early sign-off, releases 1.0, 1.0.1
-and 1.1. The RTL of release 1.1 is commit `f12199d`. The floorplan holds
+through placement with equivalence and early sign-off, the spare clusters
+and revision cells, releases 1.0, 1.0.1, 1.1 and 1.2. The RTL of release
+1.2 is commit `3a28b19`. The floorplan holds
 the frozen die of 209.250 x 161.460 um and core of 207.090 x 159.300 um
 (since commit `072218a`; before it the die followed the cell area). The
-figures of this README come from run 10 unless a release names its own run;
-the DRC cover comes from run 12 (seeds and scripts of commit `e2e6986`),
-on the layout of release 1.1.
+figures of this README come from run 13 unless a release names its own run;
+the DRC cover of forty draws comes from run 12 (seeds and scripts of commit
+`e2e6986`), on the layout of release 1.1.
 
 Weak points besides those listed under the release, none of which fails a
 check:
 
 - `lka_lane.sv` and `lka_fitter.sv` repeat similar blocks that could be
   shared, which would need a new verification pass after the freeze.
-- Four small hand-written `.def` and `.spef` files in `tests/cases` are the
-  bad inputs of the floorplan, clock-tree and power checks.
+- Five small hand-written `.def` and `.spef` files in `tests/cases` are the
+  bad inputs of the floorplan, clock-tree, power and spare-cell checks.
 - The DRC map (`scripts/drc_windows.py`) infers each clip's window from
   counts and extents of its shapes within tolerances set for this die; it
   is not told the window by the check. `scripts/drc_seed_pick.py` reads the
@@ -204,6 +276,7 @@ committed.
 | `make views` | hand-off views: GDS, netlist, SPEF, an SDC per mode, abstract LEF, Liberty per mode at SS and FF |
 | `make views-commit` | the abstract and Liberty views copied into `views/` for the chip |
 | `make picture-final` | picture of the routed layout from the final GDS |
+| `make picture-units` | placement of the final layout coloured by unit, spare clusters and revision cells marked |
 | `make slvt` | SLVT share of the standard cells in the final netlist |
 | `make clock-gating` | flops behind clock gates and the root gate of each unit, on the final database |
 | `make clock-tree` | insertion delay and skew of each clock at SS and FF, and utilization, on the final layout |
@@ -214,14 +287,15 @@ committed.
 | `make power-split` | the same runs' cell power by clock domain and kind, and each root gate's share of edges (a report) |
 | `make enable-asserts` | each clock enable's assertion stopping the bench with a term of the enable taken out |
 | `make macro-rates` | SRAM enable rates in the workload against the SRAM power of the IR analysis |
+| `make spare-cells` | spare clusters by kind and share, their ties and open outputs, their reach, and the revision byte, on the final layout |
 | `make check-abstract` | keep-out, supply pins and signal pins of the abstract LEF |
 | `make run-times` | wall time of every tool run of the last `make signoff` against its time-out |
-| `make targets targets-fails` | all eleven checks above but the report, and each failing on its bad input in `tests/cases/` |
+| `make targets targets-fails` | all twelve checks above but the report and the pictures, and each failing on its bad input in `tests/cases/` |
 | `make mutant-equivalence` | proof of surviving mutant 19 against the RTL, and a caught mutant ending with a difference |
 | `signoff run signoff/lka.toml` | the whole sign-off |
 | `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks (`SIGNOFF_JOBS` sets the sign-off's jobs) |
 | `make signoff-release` | the release bars on the same build, with the wall times of its tool runs |
-| `make drc-draws` | the sign-off DRC deck on the 39 further window draws of runs 10 to 12, and a map of the windows they judged (`DRC_JUDGED_BEFORE` leaves out seeds judged by an earlier build) |
+| `make drc-draws` | the sign-off DRC deck on the 39 further window draws of runs 10 to 12, picked on the layout of release 1.1, and a map of the windows they judged (`DRC_JUDGED_BEFORE` leaves out seeds judged by an earlier build; run 13 set `DRC_SEEDS="26 9 4 27 7"` for the spare clusters of release 1.2) |
 | `make drc-scan` | which windows each of 303 seeds of the DRC draw picks, from the clips written before the deck starts (the runs are stopped there) |
 | `make drc-pick` | the union of the judged draws and the seeds that would add most to it within forty draws, with the windows left unjudged |
 | `bash .ci/run` | the landing checks |
@@ -234,7 +308,7 @@ A stage is redone only when the content of its inputs changes.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | RTL, one module a file |
-| `sim/` | simulation models of the macros and of the two kit cells in the RTL |
+| `sim/` | simulation models of the macros and of the four kit cells in the RTL |
 | `model/` | reference model |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | unit benches, model tests, the reset, idle, scan, activity and SRAM access benches, mutant patches, and the bad cases of the checks |
@@ -242,6 +316,6 @@ A stage is redone only when the content of its inputs changes.
 | `flow/` | layout settings and hooks |
 | `scripts/` | floorplan check and the checks of the targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table, run records, layout picture |
+| `runs/` | run table, run records, layout pictures |
 | `views/` | abstract LEF and Liberty views for the chip, generated by `make views-commit` |
 | `tools/` | tool include, synthesis script, equivalence job, tool versions |
