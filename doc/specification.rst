@@ -686,7 +686,9 @@ cell ``I`` of a kind in cluster ``NN``, ``spare_cNN_tielo_R`` and net
 
 The clusters take 109 um2, about 1% of the cell area, which the floorplan
 counts against the frozen core before placement. The cells at placement then
-fill 53.8% of the frozen core, against a ceiling of 60%.
+fill 53.8% of the frozen core, against a ceiling of 60%. Against the cell
+ceiling of 102,000, the synthesized cells and the spare cells together come
+to about 60,600.
 
 12.4 Revision cells
 -------------------
@@ -781,17 +783,17 @@ in a cycle where valid and ready are both high.
 
 Control to prediction, one block at a time:
 
-=======================  ====  ===============================================
-Signal                   Bits  Meaning
-=======================  ====  ===============================================
-``blk_valid``            1     a block is offered
-``blk_ready``            1     prediction can take a block and its 8 rows
-``blk_ctx``              1     frame context index
-``blk_x``, ``blk_y``     8, 8  raster position
-``blk_width``            8     frame width in blocks
-``blk_last``             1     last block of the frame
-``blk_qp``               6     the frame's QP
-=======================  ====  ===============================================
+================================  ====  ===============================================
+Signal                            Bits  Meaning
+================================  ====  ===============================================
+``blk_valid``                     1     a block is offered
+``blk_ready``                     1     prediction can take a block and its 8 rows
+``blk_ctx``                       1     frame context index
+``blk_x``, ``blk_y``              8, 8  raster position
+``blk_width``                     8     frame width in blocks
+``blk_last``                      1     last block of the frame
+``blk_qp``                        6     the frame's QP
+================================  ====  ===============================================
 
 After a block transfers, control pops the block from the block FIFO and the
 input unit delivers its rows on ``row_valid`` and ``row_data[63:0]``, row 0
@@ -800,19 +802,19 @@ delivering it (orphan blocks).
 
 Decision to output and control:
 
-=======================  ====  ===============================================
-Signal                   Bits  Meaning
-=======================  ====  ===============================================
-``brec_valid``, ``brec_ready``  1  block record handshake
-``brec_data``            32    block record (interface document, section 3)
-``blk_done``             1     pulse, a block is decided
-``blk_done_ctx``         1     its context
-``frame_cost[c]``        32    running cost of context c, including every
-                               block whose ``blk_done`` has been given
-``ctx_clear``            2     clear a context's cost, when a frame opens in it
-``pipe_idle``            1     no block in prediction, lanes or decision, and
-                               the above-mode staging word written back
-=======================  ====  ===============================================
+================================  ====  ===============================================
+Signal                            Bits  Meaning
+================================  ====  ===============================================
+``brec_valid``, ``brec_ready``    1     block record handshake
+``brec_data``                     32    block record (interface document, section 3)
+``blk_done``                      1     pulse, a block is decided
+``blk_done_ctx``                  1     its context
+``frame_cost[c]``                 32    running cost of context c, including every
+                                        block whose ``blk_done`` has been given
+``ctx_clear``                     2     clear a context's cost, when a frame opens in it
+``pipe_idle``                     1     no block in prediction, lanes or decision, and
+                                        the above-mode staging word written back
+================================  ====  ===============================================
 
 Prediction, the lanes and decision also give control the terms of their
 clock enables: ``lane_work_due`` (neighbors being built or waiting for a
@@ -822,21 +824,21 @@ load, or jobs issuing), each unit's ``busy`` and decision's ``events_due``
 Control to the back end (predictor, which calls the fitter), one entry at a
 time:
 
-=======================  ====  ===============================================
-Signal                   Bits  Meaning
-=======================  ====  ===============================================
-``ev_valid``, ``ev_ready``  1  entry handshake; ready only when idle
-``ev_kind``              2     0 frame end, 1 report, 2 window read
-``ev_stream``            5     stream
-``ev_frame``             16    frame number
-``ev_type``              2     frame type (frame end)
-``ev_qp``                6     QP (report)
-``ev_value``             32    frame cost (frame end) or bits (report)
-``ev_blocks``            15    width x height (frame end)
-``ev_aborted``           1     the frame end closes an aborted frame
-``ev_slot``              5     slot (window read)
-``be_idle``              1     no entry in progress
-=======================  ====  ===============================================
+================================  ====  ===============================================
+Signal                            Bits  Meaning
+================================  ====  ===============================================
+``ev_valid``, ``ev_ready``        1     entry handshake; ready only when idle
+``ev_kind``                       2     0 frame end, 1 report, 2 window read
+``ev_stream``                     5     stream
+``ev_frame``                      16    frame number
+``ev_type``                       2     frame type (frame end)
+``ev_qp``                         6     QP (report)
+``ev_value``                      32    frame cost (frame end) or bits (report)
+``ev_blocks``                     15    width x height (frame end)
+``ev_aborted``                    1     the frame end closes an aborted frame
+``ev_slot``                       5     slot (window read)
+``be_idle``                       1     no entry in progress
+================================  ====  ===============================================
 
 The back end gives its frame and read records to the output unit a beat at a
 time with ``prec_valid``, ``prec_ready``, ``prec_data[31:0]``, ``prec_class[1:0]``

@@ -34,6 +34,7 @@ Share of the placed standard cells          about 1.5%, at least 1%      1.53% o
                                                                          1.37% of 71,701 in the final
                                                                          layout (1.21% without ties)
 Area                                        109 um2                      109 um2
+Cells against the ceiling of 102,000        synthesis and spares         59,597 and 984
 Utilization of the frozen core, placement   at most 60%                  53.8% sized, 56.8% final
 Reach from a logic cell to a cluster        at most 30 um                24.44 um, largest
 Centre's distance from macros, keep-out     at least 3.5 um              every cluster within 0.3 um

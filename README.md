@@ -247,6 +247,13 @@ check:
   shared, which would need a new verification pass after the freeze.
 - Five small hand-written `.def` and `.spef` files in `tests/cases` are the
   bad inputs of the floorplan, clock-tree, power and spare-cell checks.
+- `make spare-cells` does not judge a cluster's place against its planned
+  centre or its cells' rows, finds tie cells by master name, and counts any
+  input pin on a revision bit's net as a load without following the net to
+  the register read logic. It reads the revision from the RTL's
+  `REVISION` line in its present form. `make picture-units` groups buffers
+  by name prefix, so a buffer of an unseen name is drawn as "other", and
+  the stars of revision bits 1 to 7 overlap.
 - The DRC map (`scripts/drc_windows.py`) infers each clip's window from
   counts and extents of its shapes within tolerances set for this die; it
   is not told the window by the check. `scripts/drc_seed_pick.py` reads the
