@@ -47,10 +47,9 @@ lies within 26 um of one. The largest distance from a logic cell to a
 cluster is 24.44 um (``gen_lane[3].u_lane.s2_residual[70]``, to cluster
 c01). The spare cells are dont-touch but the flops, and repair, the clock
 tree and fill left all 984 with their names, masters, places and ties. The
-placement log shows the layout tool declining to buffer the tie nets::
-
-    [WARNING RSZ-9918] 96 constant output(s), such as spare_c00_tielo_0/L,
-    hold too many pins or too much wire and were left so.
+placement and clock-tree logs warn that the 96 tie-low cells drive more
+pins than repair would allow and were left as they are, because their nets
+are dont-touch (the warning is quoted in ``tools/README.rst``).
 
 Revision cells
 ==============
