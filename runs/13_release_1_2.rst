@@ -182,8 +182,24 @@ leakage (+37 uW, of which decision's +20 uW and the lanes' +9 uW), the root
 clock tree (+15 uW) and the fabric clock's buffers (+8 uW). The clock
 figures are measured, not limited: the fabric clock's skew of 30 ps is
 above the 17 to 27 ps of runs 05 to 10, and its sign-off port skew was 18.7
-ps. The tree builder was given the same settings; the cause within the
-fabric tree was not traced.
+ps. A probe of both final databases at SS, which traced each fabric
+flop's clock path and arrival (a script that is not part of the project),
+gives the cause in the following table.
+
+=====================================  =============  =============
+Fabric flops, arrival at SS            Release 1.1    Release 1.2
+=====================================  =============  =============
+behind a clock gate, 4 cells deep      437, 202-207   437, 212-224
+ungated, 4 buffers deep                74, 203-206    none
+ungated, 3 buffers deep                64, 190-193    138, 194-203
+=====================================  =============  =============
+
+The branches behind the fabric side's leaf gates, the command FIFO's words
+among them, arrive 14 ps later than in release 1.1, and the tree builder no longer gives the 74 ungated flops of
+the synchronizers and Gray pointers (BIST request, block release, command
+FIFO) the extra buffer level that matched them to the gated branches. Both
+are the tree builder's choices on the new placement, with the same
+settings.
 
 DRC on the spare clusters
 =========================
