@@ -9,15 +9,8 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/floorplan_plan.tcl
 source $root/flow/bumps.tcl
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
-    read_lef $platform/lef/$macro.lef
-}
-read_def $::env(LKA_DEF)
+source $root/scripts/read_layout.tcl
+read_layout $::env(LKA_DEF)
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

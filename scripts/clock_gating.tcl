@@ -6,20 +6,8 @@
 # Environment: LKA_DB, the final database (.odb) or a layout (.def)
 set gated_limit_pct 95.0
 
-set design $::env(LKA_DB)
-if {[file extension $design] eq ".odb"} {
-    read_db $design
-} else {
-    set platform $::env(FLOW_HOME)/platforms/asap7
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
-        read_lef $platform/lef/$macro.lef
-    }
-    read_def $design
-}
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout $::env(LKA_DB)
 set block [ord::get_db_block]
 
 proc plain {name} { string map {\\ {}} $name }

@@ -33,21 +33,9 @@ if {![info exists ::env(LKA_DB)] || ![file readable $::env(LKA_DB)]} {
 }
 # Errors of the reader end in FAIL, so that a layout that cannot be read
 # never passes.
+source $root/scripts/read_layout.tcl
 set loaded [catch {
-    set design $::env(LKA_DB)
-    if {[file extension $design] eq ".odb"} {
-        read_db $design
-    } else {
-        set platform $::env(FLOW_HOME)/platforms/asap7
-        read_lef $platform/lef/asap7_tech_1x_201209.lef
-        foreach vt {R L SL} {
-            read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-        }
-        foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28} {
-            read_lef $platform/lef/$macro.lef
-        }
-        read_def $design
-    }
+    read_layout $::env(LKA_DB)
     set block [ord::get_db_block]
 } message]
 if {$loaded || $block eq "NULL"} { give_up "cannot read $::env(LKA_DB): $message" }
