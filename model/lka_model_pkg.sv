@@ -609,12 +609,12 @@ package lka_model_pkg;
         // Predictor state
         bit          stream_valid [32];
         int          stream_newest [32];
-        int          stream_blocks [32];
         int          stream_base [32];
         bit          slot_pending [32][32];
         int          slot_type [32][32];
         int          slot_full [32][32];
         int          slot_x [32][32];
+        int          slot_blocks [32][32];
 
         // Fitter state
         bit          key_valid [128];
@@ -968,7 +968,7 @@ package lka_model_pkg;
                 k = (newest + i) % 32;
                 if (slot_pending[s][k]) begin
                     size = lka_size(line_of(4 * s + slot_type[s][k]), slot_x[s][k],
-                                    stream_blocks[s]);
+                                    slot_blocks[s][k]);
                     full = int'(lka_clamp(full + size / 1024 - int'(drain[s]), 0, 8191));
                     slot_full[s][k] = full;
                     if (full > peak) peak = full;
@@ -1005,13 +1005,13 @@ package lka_model_pkg;
             end
             x = frame_cost / blocks;
             if (x > 65535) x = 65535;
-            stream_blocks[s] = blocks;
             stream_newest[s] = frame_number;
             k = frame_number % 32;
             if (slot_pending[s][k]) count(REG_RETIRED);
             slot_pending[s][k] = 1;
             slot_type[s][k] = frame_type;
             slot_x[s][k] = int'(x);
+            slot_blocks[s][k] = blocks;
             trajectory(s, size, full, peak);
             wrap_frame(4 * s + frame_type, x, blocks, size);
 
@@ -1038,7 +1038,7 @@ package lka_model_pkg;
                 return;
             end
             key = 4 * s + slot_type[s][k];
-            y = lka_norm_bits(bits, qp, stream_blocks[s]);
+            y = lka_norm_bits(bits, qp, slot_blocks[s][k]);
             fit_update(key, slot_x[s][k], int'(y), qp);
             slot_pending[s][k] = 0;
             stream_base[s] = int'(lka_clamp(stream_base[s] + bits / 1024 - int'(drain[s]),

@@ -42,6 +42,15 @@ module lka_model_test;
         end
     endtask
 
+    // A frame closed at a given cost, without its pixel blocks
+    task automatic costed_frame(input int stream, input int number, input int kind, input int qp,
+                                input int width, input int height, input longint cost);
+        model.packet(lka_single(lka_cmd_frame(stream, number, kind, qp, width, height), 2'd1));
+        model.frame_cost = cost;
+        model.frame_open = 0;
+        model.frame_end();
+    endtask
+
     function automatic lka_packet flat_block(input int value);
         int pixels [8][8];
 
@@ -309,6 +318,64 @@ module lka_model_test;
         check("wrap head", model.key_head[9], 1);
         check("wrap slope", model.key_line[9].slope, 179);
         check("wrap intercept", model.key_line[9].intercept, -19);
+
+        // --------------------------------------------------------------------
+        // Frame size changes with reports outstanding
+        // --------------------------------------------------------------------
+
+        // Stream 8 reports two 4x4 frames after a 1x1 frame has ended. Each
+        // pair takes the block count of its own frame, so at QP 4 (QSTEP 16)
+        // y = bits / 16 = x, and key 32 fits slope 1.0 and intercept 0.
+        // Taking the newest frame's single block instead gives y = 16 x and
+        // a size of 242,432 for frame 3.
+        model = new();
+        costed_frame(8, 0, 0, 30, 4, 4, 18390);
+        check_record("resize frame 0", REC_FRAME, 32'h0800_0000, 18390, 1454, 32'h0001_0001);
+        costed_frame(8, 1, 0, 30, 4, 4, 13312);
+        check_record("resize frame 1", REC_FRAME, 32'h0800_0001, 13312, 1053, 32'h0002_0002);
+        costed_frame(8, 2, 1, 30, 1, 1, 500);
+        check_record("resize frame 2", REC_FRAME, 32'h2800_0002, 500, 39, 32'h0002_0002);
+        model.packet(lka_single(lka_report(8, 0, 4, 18384), 2'd2));
+        model.packet(lka_single(lka_report(8, 1, 4, 13312), 2'd2));
+        check("resize slope", model.key_line[32].slope, 256);
+        check("resize intercept", model.key_line[32].intercept, 0);
+
+        // x = 947: 947 x 16 x 4096 >> 12 = 15,152, 14 units over B = 17 + 13
+        costed_frame(8, 3, 0, 30, 4, 4, 15160);
+        check_record("resize frame 3", REC_FRAME, 32'h0800_0003, 15160, 15152, 32'h002C_002C);
+
+        // Stream 9 at DEFAULT_QP 4 (INVQ 4096) and a drain of 5: each pending
+        // frame counts x times its own blocks. Frames 0 to 3 of 32, 4, 15 and
+        // 1 blocks give 31, 11, 29 and 3 units.
+        model.packet(lka_single(lka_cmd_write(REG_DEFAULT_QP, 4), 2'd1));
+        model.packet(lka_single(lka_cmd_write(REG_DRAIN + 9, 5), 2'd1));
+        costed_frame(9, 0, 2, 30, 8, 4, 32000);
+        costed_frame(9, 1, 2, 30, 2, 2, 12000);
+        costed_frame(9, 2, 2, 30, 5, 3, 30000);
+        costed_frame(9, 3, 2, 30, 1, 1, 4000);
+        check_record("pending 8x4", REC_FRAME, 32'h4900_0000, 32000, 32000, 32'h001A_001A);
+        check_record("pending 2x2", REC_FRAME, 32'h4900_0001, 12000, 12000, 32'h0020_0020);
+        check_record("pending 5x3", REC_FRAME, 32'h4900_0002, 30000, 30000, 32'h0038_0038);
+        check_record("newest 1x1", REC_FRAME, 32'h4900_0003, 4000, 4000, 32'h0038_0036);
+
+        // The 2x2 frame's report: y = 8000 x 16 / 64 = 2000, slope
+        // 256 x 2000 / 3000 = 170, B = 7 - 5. Sizes become 664 x 32, 1328 x
+        // 15 and 2656 x 1, or 20, 19 and 2 units, and slot 1 keeps 32.
+        model.packet(lka_single(lka_report(9, 1, 4, 8000), 2'd2));
+        check("resize y", model.pair_y[38][0], 2000);
+        for (int k = 0; k < 4; k++) model.packet(lka_single(lka_cmd_window(9, k), 2'd1));
+        check_record("slot 0 after report", REC_READ, 32'h5000_0900,
+                     {1'b1, 2'd2, 13'd17, 16'd1000});
+        check_record("slot 1 after report", REC_READ, 32'h5000_0901,
+                     {1'b0, 2'd2, 13'd32, 16'd3000});
+        check_record("slot 2 after report", REC_READ, 32'h5000_0902,
+                     {1'b1, 2'd2, 13'd31, 16'd2000});
+        check_record("slot 3 after report", REC_READ, 32'h5000_0903,
+                     {1'b1, 2'd2, 13'd28, 16'd4000});
+
+        // a 3x2 frame at x = 1500: 996 x 6 = 5,976, 5 units, peak at slot 2
+        costed_frame(9, 4, 2, 30, 3, 2, 9000);
+        check_record("frame after report", REC_FRAME, 32'h4900_0004, 9000, 5976, 32'h001F_001C);
 
         if (failed == 0) begin
             $display("%0d passed, %0d failed", passed, failed);
