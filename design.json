@@ -74,6 +74,7 @@
       "+test=stalls",
       "+test=stalls +seed=2",
       "+test=sizes +full_frame",
+      "+test=resize",
       "+test=contexts",
       "+test=fitter"
     ]

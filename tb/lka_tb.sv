@@ -574,6 +574,7 @@ module lka_tb;
             "stalls":   test_stalls();
             "sizes":    test_sizes();
             "row":      test_sizes();
+            "resize":   test_resize();
             "contexts": test_contexts();
             "fitter":   test_fitter();
             default:    bench_error($sformatf("unknown test %s", name));
@@ -1233,6 +1234,102 @@ module lka_tb;
         for (int k = 0; k < 4; k++) stimulus.put_window(8, k);
         stimulus.put_window(9, 0);
         stimulus.put_window(9, 1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frame size changes with reports outstanding
+    // ------------------------------------------------------------------------
+
+    // Words of the captured frame record of one frame
+    function automatic bit captured_frame(input int stream, input int number,
+                                          output logic [31:0] words [4]);
+        foreach (captured[i]) begin
+            if (captured[i][129:128] == 2'(REC_FRAME) && captured[i][127] == 1'b0 &&
+                captured[i][124:120] == 5'(stream) && captured[i][111:96] == 16'(number)) begin
+                for (int w = 0; w < 4; w++) words[w] = captured[i][96 - 32 * w +: 32];
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    function automatic void check_frame_word(input int stream, input int number, input int index,
+                                             input logic [31:0] expected);
+        logic [31:0] words [4];
+
+        if (!captured_frame(stream, number, words)) begin
+            bench_error($sformatf("no frame record of frame %0d stream %0d", number, stream));
+        end else if (words[index] !== expected) begin
+            bench_error($sformatf("frame %0d stream %0d: word %0d is %0d (%08h), expected %0d",
+                                  number, stream, index, words[index], words[index], expected));
+        end
+    endfunction
+
+    // The 4x4 pictures of seeds 83870, 4148 and 42091 cost 18,390, 13,312
+    // and 15,160 at QP 30 (x = 1,149, 832 and 947). Frames 0 and 1 are
+    // reported at QP 4 (QSTEP 16) with bits = 16 x after the 1x1 frame 2 has
+    // ended. With each frame's own 16 blocks y = x, key 32 fits slope 1.0
+    // and intercept 0, and frame 3 is predicted at 947 x 16 x 4096 >> 12 =
+    // 15,152 bits. Its fullness is 17 + 13 units from the reports and 14
+    // from itself, because the flat 1x1 frame costs 7 and adds nothing.
+    task automatic resize_fit();
+        int seeds [3] = '{83870, 4148, 42091};
+        lka_random fixed;
+        lka_picture picture [3];
+
+        foreach (seeds[i]) begin
+            fixed = new(seeds[i]);
+            picture[i] = new(fixed);
+        end
+
+        captured.delete();
+        capture_on = 1;
+        stimulus.put_frame(8, 0, 0, 30, 4, 4, picture[0]);
+        stimulus.put_frame(8, 1, 0, 30, 4, 4, picture[1]);
+        stimulus.put_start(8, 2, 1, 30, 1, 1);
+        stimulus.put_flat(128);
+        stimulus.put_report(8, 0, 4, 16 * 1149);
+        stimulus.put_report(8, 1, 4, 16 * 832);
+        stimulus.put_frame(8, 3, 0, 30, 4, 4, picture[2]);
+        wait_quiet();
+        capture_on = 0;
+
+        check_frame_word(8, 0, 1, 18390);
+        check_frame_word(8, 1, 1, 13312);
+        check_frame_word(8, 3, 1, 15160);
+        check_frame_word(8, 3, 2, 15152);
+        check_frame_word(8, 3, 3, {3'b0, 13'd44, 3'b0, 13'd44});
+    endtask
+
+    // Stream 9 at DEFAULT_QP 4 (INVQ 4096) and a drain of 6. Frames of 32, 4
+    // and 15 blocks are pending when a 1x1 frame ends, then reports of the
+    // 2x2 and 5x3 frames refit two keys between frame ends of other sizes.
+    // Frame records and window reads give every slot's fullness.
+    task automatic resize_trajectory();
+        int width [6] = '{8, 2, 5, 1, 3, 4};
+        int height [6] = '{4, 2, 3, 1, 2, 4};
+        int kind [6] = '{2, 2, 3, 2, 3, 2};
+        lka_random fixed;
+        lka_picture picture;
+
+        fixed = new(32'h0051_2E5E);
+        stimulus.put_write(REG_DEFAULT_QP, 4);
+        stimulus.put_write(REG_DRAIN + 9, 6);
+        for (int f = 0; f < 6; f++) begin
+            picture = new(fixed, 3);
+            stimulus.put_frame(9, f, kind[f], 30, width[f], height[f], picture);
+            if (f == 3) stimulus.put_report(9, 1, 4, 9000);
+            if (f == 4) stimulus.put_report(9, 2, 4, 40000);
+            if (f >= 3) begin
+                for (int k = 0; k <= f; k++) stimulus.put_window(9, k);
+            end
+        end
+        stimulus.put_write(REG_DEFAULT_QP, 26);
+    endtask
+
+    task automatic test_resize();
+        resize_fit();
+        resize_trajectory();
     endtask
 
     // ------------------------------------------------------------------------

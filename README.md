@@ -226,7 +226,7 @@ power with the specified SRAM power added (`doc/integration.rst`, section 3).
 
 Closed: the specification and interface documents, the plan review table
 (R1 to R12, S1 to S9), the reference model, the full RTL at four lanes with
-all ten macros behind wrappers, the self-checking testbench with its twelve
+all ten macros behind wrappers, the self-checking testbench with its thirteen
 runs, constraints for the `func`, `mbist` and `shift` modes, the layout flow
 from synthesis to GDS with scan insertion and eight chains, the hand-off
 views, timing in every mode and corner, static IR drop at the specified SRAM
