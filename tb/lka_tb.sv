@@ -610,6 +610,8 @@ module lka_tb;
         cycles = (scoreboard.last_block_time - scoreboard.first_block_time) / core_period /
                  (blocks - 1);
         $display("FIGURE block_cycles %0.2f", cycles);
+        $display("FIGURE load_start_ns %0.3f", scoreboard.first_block_time);
+        $display("FIGURE load_end_ns %0.3f", scoreboard.last_block_time);
         if ($rtoi(cycles * 100.0 + 0.5) > 1600) begin
             bench_error($sformatf("block_cycles %0.2f above 16.0", cycles));
         end
