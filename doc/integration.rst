@@ -158,10 +158,11 @@ the interface document gives them.
 
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low at the
 pins, and each is synchronized inside its own domain. They can be asserted
-together or alone, in any order. While either domain is in reset, and until
-the reset handshake between the domains has completed, ``s_axis_tready`` is
-low. ``m_axis_tvalid`` is low then too, with one exception after a core
-reset alone.
+together or alone, in any order, and each must be held low for at least the
+width that the interface document gives in its section 7. While either
+domain is in reset, and until the reset handshake between the domains has
+completed, ``s_axis_tready`` is low. ``m_axis_tvalid`` is low then too, with
+one exception after a core reset alone.
 
 A fabric reset alone drops the blocks and commands still queued towards the
 core, lets the blocks already read finish with their block records, and

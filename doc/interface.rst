@@ -238,8 +238,21 @@ Window read during a refit                    executed after it, in stream order
 7 Resets at the ports
 =====================
 
+Each reset pin must be held low for at least 16 cycles of the slower of
+``clk_core`` and ``clk_fab``. A shorter pulse can leave flops behind a closed
+clock gate unreset, or let a transfer be accepted and then cut by a reset
+that takes hold late.
+
 While either domain is in reset, and until the reset handshake of the
 Enkoping-LKA specification, section 2.2, has completed, ``s_axis_tready`` is
 low. ``m_axis_tvalid`` is low then too, except that after a core reset alone
 the record already begun is completed first. A transfer offered in the first
 cycle after a reset ends is accepted once ``s_axis_tready`` rises.
+
+``s_axis_tready`` falls within 4 ``clk_core`` and then 6 ``clk_fab`` cycles
+after ``rst_core_n`` falls, and within 4 ``clk_fab`` cycles after
+``rst_fab_n`` falls. Transfers accepted in that time are handled as ones
+accepted before the reset, except that after a core reset it is free whether
+a frame start among them is the last frame start of the aborted frame
+record. After ``rst_core_n`` falls, a record may still begin on ``m_axis`` in
+that time, and it is completed.

@@ -55,9 +55,10 @@ synchronizer (``lka_sync``). Pointers that cross are Gray coded.
 ----------
 
 ``rst_core_n`` and ``rst_fab_n`` are active low. Each passes through its own
-reset synchronizer and then resets every flop of its domain synchronously,
-so every flop can be a scan flop. Memories are never swept by a reset. State
-that must be invalid after a reset is held as valid flags in flops.
+reset synchronizer and then resets every control flop of its domain
+synchronously, so every flop can be a scan flop. Data registers that a valid
+flag qualifies are not reset. Memories are never swept by a reset. State that
+must be invalid after a reset is held as valid flags in flops.
 
 A reset of one domain alone is carried to the other by a four-phase
 handshake. The domain in reset raises a request. The other domain stops
@@ -71,16 +72,18 @@ pointer from clearing.
 
 Until the handshake has completed in both directions, ``s_axis_tready`` is
 low, and ``m_axis_tvalid`` is low except for the record completion described
-under a core reset. No port accepts a transfer while the logic behind it is
-in reset.
+under a core reset. Once a reset has reached the ports (interface document,
+section 7), no port accepts a transfer while the logic behind it is in
+reset.
 
 **Fabric reset alone.** The parser, the write side of the block FIFO, the
 read side of the record FIFO and the fabric half of BIST are reset. The core
 drops the blocks and commands that were still queued in the crossings. Blocks
-already read from the block FIFO finish and give their block records. The
-frame that was open in the core is closed as aborted (section 3.3) once both
-domains are out of reset. The fitter, the predictor and all registers keep
-their state.
+already read from the block FIFO finish and give their block records. A
+record begun on ``m_axis`` is cut, and the records held in the record FIFO
+and the output register are dropped. The frame that was open in the core is
+closed as aborted (section 3.3) once both domains are out of reset. The
+fitter, the predictor and all registers keep their state.
 
 **Core reset alone.** All core state is reset: frame contexts, the lanes,
 the decision, the fitter and predictor valid flags and every register. The
@@ -88,11 +91,17 @@ fabric side first completes the output record it has begun to send, keeping
 ``m_axis_tvalid`` high until each of that record's beats is accepted, and
 only then acknowledges. A record is published to the fabric side only once
 all its beats are in the record FIFO, so a begun record is always whole.
-Records not yet begun are discarded. The packet that was being received on
-``s_axis`` is discarded up to its ``tlast``. The parser keeps the stream,
-frame number and type of the last frame start it passed. If no frame record
-for that frame has been sent, the fabric side sends one frame record for it,
-marked aborted with zero cost, once the handshake has completed.
+Records not yet begun are discarded, and so are the blocks and commands
+queued towards the core. The packet that was being received on ``s_axis`` is
+discarded up to its ``tlast``. The parser keeps the stream, frame number and
+type of the last frame start in range that it passed. If no frame record for
+that frame has been sent, the fabric side sends one frame record for it,
+marked aborted with zero cost, once the handshake has completed. Neither this
+record nor the packet discarded up to its ``tlast`` is counted in a register.
+
+**Both resets.** While both domains are in reset at once, no aborted record
+is sent. A fabric reset that begins before the handshake of a core reset has
+completed may or may not leave out the core reset's aborted record.
 
 2.3 Modes
 ---------
