@@ -160,30 +160,33 @@ stream that is not valid.
 ===========
 
 Registers are written and read with configuration packets. The registers are
-listed in the following table. A write to a read-only register is ignored,
-except that a write to a counter clears it. A read of an unlisted address
-returns zero, and a write to one is ignored. Counters are 16 bits and stop at
-65,535.
+listed in the following table. A write to a read-only register (RO) is
+ignored. A read of an unlisted address returns zero, and a write to one is
+ignored. Counters (RC) are read-only, 16 bits wide and stop at 65,535. A
+write clears a counter and a read does not.
 
-=============  ===================  ======  ============  =========================================
-Address        Name                 Access  Reset         Content
-=============  ===================  ======  ============  =========================================
-0x00           ``ID``               RO      0x4C4B4101    identification, 7:0 the revision
-0x01           ``STATUS``           RO                    0 frame open, 1 BIST running, 11:8 LANES
-0x02           ``BIST_STATUS``      RO      0             9:0 failing macros, 12 passed, 13 done,
-                                                          14 rejected
-0x03           ``DROPPED``          RC      0             malformed, reserved or unknown packets
-0x04           ``ORPHAN_BLOCKS``    RC      0             pixel blocks with no open frame
-0x05           ``RETIRED``          RC      0             pending frames retired without a report
-0x06           ``LATE_REPORTS``     RC      0             reports dropped
-0x07           ``ABORTED_FRAMES``   RC      0             frames closed as aborted
-0x10           ``DEFAULT_SLOPE``    RW      0x000100      23:0 slope of the default line (1.0)
-0x11           ``DEFAULT_INTERCEPT`` RW     0             17:0 intercept of the default line
-0x12           ``DEFAULT_QP``       RW      26            5:0 QP of the default line
-0x13           ``DENOM_MIN``        RW      256           31:0 least denominator for a fitted line
-0x20 to 0x3F   ``DRAIN[s]``         RW      0             12:0 buffer drain of stream s a frame,
-                                                          units of 1,024 bits
-=============  ===================  ======  ============  =========================================
+=============  =====================  ======  ============  ==========================================
+Address        Name                   Access  Reset         Content
+=============  =====================  ======  ============  ==========================================
+0x00           ``ID``                 RO      0x4C4B4101    identification, 7:0 the revision
+0x01           ``STATUS``             RO                    0 frame open, 1 BIST running, 11:8 LANES
+0x02           ``BIST_STATUS``        RO      0             9:0 failing macros, 12 passed, 13 done,
+                                                            14 rejected
+0x03           ``DROPPED``            RC      0             malformed, reserved or unknown packets,
+                                                            frame starts out of range
+0x04           ``ORPHAN_BLOCKS``      RC      0             pixel blocks with no open frame
+0x05           ``RETIRED``            RC      0             pending frames retired without a report
+0x06           ``LATE_REPORTS``       RC      0             reports dropped
+0x07           ``ABORTED_FRAMES``     RC      0             frames closed as aborted
+0x10           ``DEFAULT_SLOPE``      RW      0x000100      23:0 slope of the default line, two's
+                                                            complement, 8 fraction bits (1.0)
+0x11           ``DEFAULT_INTERCEPT``  RW      0             17:0 intercept of the default line, two's
+                                                            complement
+0x12           ``DEFAULT_QP``         RW      26            5:0 QP of the default line
+0x13           ``DENOM_MIN``          RW      256           31:0 least denominator for a fitted line
+0x20 to 0x3F   ``DRAIN[s]``           RW      0             12:0 buffer drain of stream s a frame,
+                                                            units of 1,024 bits
+=============  =====================  ======  ============  ==========================================
 
 ``BIST_STATUS`` is cleared when a BIST start is applied. At the end of the
 march, bit 13 is set, bits 9:0 show each selected macro that failed, and bit

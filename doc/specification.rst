@@ -132,20 +132,22 @@ most 16 blocks are queued, so the stamp is never ambiguous.
 3.2 Frame contexts
 ------------------
 
-A frame start opens a frame in one of two frame contexts. A context holds
-the stream, frame number, frame type, QP, width and height in blocks, and
-the frame's running cost. Each block carries its context index through the
-lanes to the decision and the frame cost sum, so blocks of the previous frame
-still in flight keep their own QP and position, and a frame boundary costs
-no cycle. A context is free again once its frame end has been executed by
-the back end (section 8). A frame start that finds the other context still
-busy waits.
+A frame start opens a frame in one of two frame contexts. A context holds the
+stream, frame number, frame type, QP, width and height in blocks, and the
+frame's running cost. Each block carries its context index through the lanes
+to the decision and the frame cost sum, so blocks of the previous frame still
+in flight keep their own QP and position, and a frame boundary costs no cycle
+in frames of 8 blocks or more. A context is free again once its frame end has
+been executed by the back end (section 8), after the entries queued ahead
+of it. A frame start that finds the other context still busy waits, so reports
+that keep the back end busy can slow a stream of small frames.
 
 Blocks are assigned raster positions (``bx``, ``by``) in arrival order from
 (0, 0). A frame is complete when its ``width`` x ``height``-th block has been
 read. A pixel block read while no frame is open is discarded and counted in
 ``ORPHAN_BLOCKS``. A frame start with a width of 0 or over 240, or a height of
-0 or over 135, is discarded and counted in ``DROPPED``.
+0 or over 135, is discarded, leaving an open frame open, and counted in
+``DROPPED``.
 
 3.3 Aborted frames
 ------------------
@@ -309,8 +311,8 @@ A key is a stream and frame type, key = 4 x stream + type (128 keys). Costs
 and bits are normalized per block so that both fit 16 bits at every frame
 size. The fitted pair of a frame is (x, y):
 
-* x = min(65,535, floor(frame cost / blocks)), the mean block cost,
-  computed at the frame end;
+* x = min(65,535, floor(frame cost / (``width`` x ``height``))), the mean
+  cost of the frame's own blocks, computed at the frame end;
 * y = min(65,535, floor(bits x QSTEP[QP] / (16 x blocks))), the step-scaled
   bits per block, computed when the frame's report arrives.
 
@@ -364,9 +366,9 @@ of the 64-bit word. The line is then refitted from the new sums:
 
 * D = n Sxx - Sx^2 (non-negative, 41 bits) and N = n Sxy - Sx Sy (signed,
   42 bits).
-* With n >= 2 and D >= ``DENOM_MIN``: slope = trunc(256 N / D), clamped to
-  [-2^23, 2^23 - 1], and intercept = trunc((256 Sy - slope Sx) / (256 n)),
-  clamped to [-2^17, 2^17 - 1]. Here trunc rounds toward zero.
+* With n >= 2, D > 0 and D >= ``DENOM_MIN``: slope = trunc(256 N / D),
+  clamped to [-2^23, 2^23 - 1], and intercept = trunc((256 Sy - slope Sx) /
+  (256 n)), clamped to [-2^17, 2^17 - 1]. Here trunc rounds toward zero.
 * Otherwise (one pair, or costs too close together): slope =
   min(2^23 - 1, floor(256 Sy / Sx)) and intercept = 0. With Sx = 0 the slope
   is ``DEFAULT_SLOPE``.
@@ -471,9 +473,10 @@ entry completes, including its record, before the next begins. The result of
 every packet sequence is therefore fixed by the order of the stream alone,
 whatever the stalls on either stream.
 
-A register write takes effect when its entry is executed, and a register
-read returns the value at that time. Frame starts, pixel blocks and BIST
-starts are applied by control directly in stream order.
+A register write takes effect when its entry is executed, and a register read
+returns the value that the packets ahead of it in the stream leave. Frame
+starts, pixel blocks and BIST starts are applied by control directly in stream
+order.
 
 9 Memory BIST
 =============
@@ -488,14 +491,15 @@ writes are made one at a time by a fabric-side agent through a
 request-acknowledge handshake, and its reads on the core side.
 
 A BIST start names the macros to test in a 10-bit mask (interface document,
-section 5). Control applies it in stream order. If a frame is open, the
-start is rejected and ``BIST_STATUS`` shows it. Otherwise it waits until the
-back-end queue, the lanes and the decision are empty and the above-mode
-staging word is written back, then runs the march. The parser accepts no
-packet after a BIST start until the start is rejected or the march has ended.
-Functional traffic is held off while the march runs. Its end sets the fail
-bit of each failing macro in ``BIST_STATUS`` and clears the fitter and
-predictor valid flags, since the march destroys the memory contents.
+section 5). A mask of 0 selects no macro, and the start runs as any other.
+Control applies it in stream order. If a frame is open, the start is rejected
+and ``BIST_STATUS`` shows it. Otherwise it waits until the back-end queue, the
+lanes and the decision are empty and the above-mode staging word is written
+back, then runs the march. The parser accepts no packet after a BIST start
+until the start is rejected or the march has ended. Functional traffic is held
+off while the march runs. Its end sets the fail bit of each failing macro in
+``BIST_STATUS`` and clears the fitter and predictor valid flags, since the
+march destroys the memory contents.
 
 10 Clock gating
 ===============
