@@ -205,7 +205,7 @@ Bit   Macro                          Kind
 2     above modes                    fakeram7_64x28
 3-6   fitter history 0 to 3          fakeram_256x64
 7     fitter sums                    fakeram_256x128
-8     predictor window               fakeram_256x64
+8     predictor window               fakeram_256x128
 9     predictor trajectory           fakeram_256x64
 ====  =============================  ===================
 

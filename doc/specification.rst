@@ -316,7 +316,8 @@ size. The fitted pair of a frame is (x, y):
 * y = min(65,535, floor(bits x QSTEP[QP] / (16 x blocks))), the step-scaled
   bits per block, computed when the frame's report arrives.
 
-``blocks`` is the stream's block count (section 7.1). ``QSTEP[QP]`` is
+``blocks`` is the reported frame's own block count, ``width`` x ``height``,
+kept in its window slot (section 7.1). ``QSTEP[QP]`` is
 round(10 x 2^(QP / 6)), the quantizer step in units of 1/16:
 
 .. code-block:: text
@@ -390,7 +391,8 @@ bits
 
   size = min(2^32 - 1, (yhat x blocks x INVQ[QP]) >> 12),
 
-with the line's QP and ``INVQ[QP]`` = round(65,536 / ``QSTEP[QP]``):
+with the frame's own block count ``blocks``, the line's QP and ``INVQ[QP]`` =
+round(65,536 / ``QSTEP[QP]``):
 
 .. code-block:: text
 
@@ -408,16 +410,21 @@ with the line's QP and ``INVQ[QP]`` = round(65,536 / ``QSTEP[QP]``):
 ---------------------------
 
 Each of the 32 streams has, in flops, a valid flag, its newest frame number
-(16 bits), its block count (15 bits, ``width`` x ``height`` of its newest
-completed frame) and its base fullness ``B`` (13 bits). The window holds one
-slot for each stream and frame number modulo 32. Slot ``k`` of stream ``s``
-lies at address {``s``, ``k[4:2]``} of both memories, in bits
-16 ``k[1:0]`` + 15 to 16 ``k[1:0]``, as given in the following table.
+(16 bits) and its base fullness ``B`` (13 bits). The window holds one slot
+for each stream and frame number modulo 32, split over two memories, the
+window memory (256 x 128 bits) and the trajectory memory (256 x 64 bits).
+Slot ``k`` of stream ``s`` lies at address {``s``, ``k[4:2]``} of both, in
+window bits 32 ``k[1:0]`` + 31 to 32 ``k[1:0]`` and in trajectory bits
+16 ``k[1:0]`` + 15 to 16 ``k[1:0]``. The fields of a slot are given in the
+following table.
 
 ==================  =========  ==========================================
-Memory              Bits       Field
+Memory              Slot bits  Field
 ==================  =========  ==========================================
-window              15:0       x, mean block cost of the frame
+window              31         0
+                    30:16      block count of the frame, ``width`` x
+                               ``height``
+                    15:0       x, mean block cost of the frame
 trajectory          15         pending, the frame awaits its report
                     14:13      frame type
                     12:0       fullness after the frame, units of 1,024 bits
@@ -432,7 +439,7 @@ then reads as zero.
 -------------
 
 A completed frame ``f`` of stream ``s`` computes its x, sets the stream's
-block count and newest frame number, and writes slot ``f`` mod 32 with x,
+newest frame number, and writes slot ``f`` mod 32 with x, its block count,
 its type and the pending bit. A slot that was still pending is overwritten,
 and that frame is counted in ``RETIRED``. The trajectory is then recomputed
 (section 7.4), and the frame record gives the frame cost, the frame's
@@ -444,8 +451,8 @@ predicted size, its fullness and the peak fullness of the window.
 A report for frame ``f`` of stream ``s`` is dropped, and counted in
 ``LATE_REPORTS``, when the stream is not valid, when (newest - ``f``) modulo
 2^16 is 32 or more, or when slot ``f`` mod 32 is not pending. Otherwise the
-slot's x and type give the key and pair (section 6.1), the fitter is
-updated, the slot's pending bit is cleared, the base fullness becomes
+slot's x, block count and type give the key and pair (section 6.1), the fitter
+is updated, the slot's pending bit is cleared, the base fullness becomes
 clamp(``B`` + floor(bits / 1,024) - ``DRAIN[s]``, 0, 8,191), and the
 trajectory is recomputed. A report gives no record.
 
@@ -453,12 +460,12 @@ trajectory is recomputed. A report gives no record.
 --------------
 
 The trajectory of stream ``s`` with newest frame ``f`` is recomputed by
-visiting its slots in frame order, from slot (``f`` + 1) mod 32 to slot
-``f`` mod 32. The fullness starts at ``B``. At each pending slot the line of
-its key (stream and the slot's type) at the slot's x gives the frame size
-(section 6.4), the fullness becomes clamp(fullness + floor(size / 1,024) -
-``DRAIN[s]``, 0, 8,191), and the slot's fullness field is written with it.
-The peak fullness is the largest value written.
+visiting its slots in frame order, from slot (``f`` + 1) mod 32 to slot ``f``
+mod 32. The fullness starts at ``B``. At each pending slot the line of its key
+(stream and the slot's type) at the slot's x gives the frame size with the
+slot's own block count (section 6.4), the fullness becomes clamp(fullness +
+floor(size / 1,024) - ``DRAIN[s]``, 0, 8,191), and the slot's fullness field
+is written with it. The peak fullness is the largest value written.
 
 8 Back-end order
 ================
@@ -632,7 +639,7 @@ allow. Every strap stops at the keep-out's edge.
 
 The IR target of 3% per rail at 1.25 times full-load power is a limit of
 2.4% at the workload's power. For IR analysis each 256x64 and the 64x28 count
-at 3 mW, the 256x128 at 5 mW and the register file at 2 mW, at one access per
+at 3 mW, each 256x128 at 5 mW and the register file at 2 mW, at one access per
 cycle, scaled by the highest enable rate among the instances of each kind in
 the workload.
 
