@@ -55,9 +55,10 @@ synchronizer (``lka_sync``). Pointers that cross are Gray coded.
 ----------
 
 ``rst_core_n`` and ``rst_fab_n`` are active low. Each passes through its own
-reset synchronizer and then resets every flop of its domain synchronously,
-so every flop can be a scan flop. Memories are never swept by a reset. State
-that must be invalid after a reset is held as valid flags in flops.
+reset synchronizer and then resets every control flop of its domain
+synchronously, so every flop can be a scan flop. Data registers that a valid
+flag qualifies are not reset. Memories are never swept by a reset. State that
+must be invalid after a reset is held as valid flags in flops.
 
 A reset of one domain alone is carried to the other by a four-phase
 handshake. The domain in reset raises a request. The other domain stops
@@ -71,16 +72,18 @@ pointer from clearing.
 
 Until the handshake has completed in both directions, ``s_axis_tready`` is
 low, and ``m_axis_tvalid`` is low except for the record completion described
-under a core reset. No port accepts a transfer while the logic behind it is
-in reset.
+under a core reset. Once a reset has reached the ports (interface document,
+section 7), no port accepts a transfer while the logic behind it is in
+reset.
 
 **Fabric reset alone.** The parser, the write side of the block FIFO, the
 read side of the record FIFO and the fabric half of BIST are reset. The core
 drops the blocks and commands that were still queued in the crossings. Blocks
-already read from the block FIFO finish and give their block records. The
-frame that was open in the core is closed as aborted (section 3.3) once both
-domains are out of reset. The fitter, the predictor and all registers keep
-their state.
+already read from the block FIFO finish and give their block records. A
+record begun on ``m_axis`` is cut, and the records held in the record FIFO
+and the output register are dropped. The frame that was open in the core is
+closed as aborted (section 3.3) once both domains are out of reset. The
+fitter, the predictor and all registers keep their state.
 
 **Core reset alone.** All core state is reset: frame contexts, the lanes,
 the decision, the fitter and predictor valid flags and every register. The
@@ -88,11 +91,17 @@ fabric side first completes the output record it has begun to send, keeping
 ``m_axis_tvalid`` high until each of that record's beats is accepted, and
 only then acknowledges. A record is published to the fabric side only once
 all its beats are in the record FIFO, so a begun record is always whole.
-Records not yet begun are discarded. The packet that was being received on
-``s_axis`` is discarded up to its ``tlast``. The parser keeps the stream,
-frame number and type of the last frame start it passed. If no frame record
-for that frame has been sent, the fabric side sends one frame record for it,
-marked aborted with zero cost, once the handshake has completed.
+Records not yet begun are discarded, and so are the blocks and commands
+queued towards the core. The packet that was being received on ``s_axis`` is
+discarded up to its ``tlast``. The parser keeps the stream, frame number and
+type of the last frame start in range that it passed. If no frame record for
+that frame has been sent, the fabric side sends one frame record for it,
+marked aborted with zero cost, once the handshake has completed. Neither this
+record nor the packet discarded up to its ``tlast`` is counted in a register.
+
+**Both resets.** While both domains are in reset at once, no aborted record
+is sent. A fabric reset that begins before the handshake of a core reset has
+completed may or may not leave out the core reset's aborted record.
 
 2.3 Modes
 ---------
@@ -123,20 +132,22 @@ most 16 blocks are queued, so the stamp is never ambiguous.
 3.2 Frame contexts
 ------------------
 
-A frame start opens a frame in one of two frame contexts. A context holds
-the stream, frame number, frame type, QP, width and height in blocks, and
-the frame's running cost. Each block carries its context index through the
-lanes to the decision and the frame cost sum, so blocks of the previous frame
-still in flight keep their own QP and position, and a frame boundary costs
-no cycle. A context is free again once its frame end has been executed by
-the back end (section 8). A frame start that finds the other context still
-busy waits.
+A frame start opens a frame in one of two frame contexts. A context holds the
+stream, frame number, frame type, QP, width and height in blocks, and the
+frame's running cost. Each block carries its context index through the lanes
+to the decision and the frame cost sum, so blocks of the previous frame still
+in flight keep their own QP and position, and a frame boundary costs no cycle
+in frames of 8 blocks or more. A context is free again once its frame end has
+been executed by the back end (section 8), after the entries queued ahead
+of it. A frame start that finds the other context still busy waits, so reports
+that keep the back end busy can slow a stream of small frames.
 
 Blocks are assigned raster positions (``bx``, ``by``) in arrival order from
 (0, 0). A frame is complete when its ``width`` x ``height``-th block has been
 read. A pixel block read while no frame is open is discarded and counted in
 ``ORPHAN_BLOCKS``. A frame start with a width of 0 or over 240, or a height of
-0 or over 135, is discarded and counted in ``DROPPED``.
+0 or over 135, is discarded, leaving an open frame open, and counted in
+``DROPPED``.
 
 3.3 Aborted frames
 ------------------
@@ -300,12 +311,13 @@ A key is a stream and frame type, key = 4 x stream + type (128 keys). Costs
 and bits are normalized per block so that both fit 16 bits at every frame
 size. The fitted pair of a frame is (x, y):
 
-* x = min(65,535, floor(frame cost / blocks)), the mean block cost,
-  computed at the frame end;
+* x = min(65,535, floor(frame cost / (``width`` x ``height``))), the mean
+  cost of the frame's own blocks, computed at the frame end;
 * y = min(65,535, floor(bits x QSTEP[QP] / (16 x blocks))), the step-scaled
   bits per block, computed when the frame's report arrives.
 
-``blocks`` is the stream's block count (section 7.1). ``QSTEP[QP]`` is
+``blocks`` is the reported frame's own block count, ``width`` x ``height``,
+kept in its window slot (section 7.1). ``QSTEP[QP]`` is
 round(10 x 2^(QP / 6)), the quantizer step in units of 1/16:
 
 .. code-block:: text
@@ -355,9 +367,9 @@ of the 64-bit word. The line is then refitted from the new sums:
 
 * D = n Sxx - Sx^2 (non-negative, 41 bits) and N = n Sxy - Sx Sy (signed,
   42 bits).
-* With n >= 2 and D >= ``DENOM_MIN``: slope = trunc(256 N / D), clamped to
-  [-2^23, 2^23 - 1], and intercept = trunc((256 Sy - slope Sx) / (256 n)),
-  clamped to [-2^17, 2^17 - 1]. Here trunc rounds toward zero.
+* With n >= 2, D > 0 and D >= ``DENOM_MIN``: slope = trunc(256 N / D),
+  clamped to [-2^23, 2^23 - 1], and intercept = trunc((256 Sy - slope Sx) /
+  (256 n)), clamped to [-2^17, 2^17 - 1]. Here trunc rounds toward zero.
 * Otherwise (one pair, or costs too close together): slope =
   min(2^23 - 1, floor(256 Sy / Sx)) and intercept = 0. With Sx = 0 the slope
   is ``DEFAULT_SLOPE``.
@@ -379,7 +391,8 @@ bits
 
   size = min(2^32 - 1, (yhat x blocks x INVQ[QP]) >> 12),
 
-with the line's QP and ``INVQ[QP]`` = round(65,536 / ``QSTEP[QP]``):
+with the frame's own block count ``blocks``, the line's QP and ``INVQ[QP]`` =
+round(65,536 / ``QSTEP[QP]``):
 
 .. code-block:: text
 
@@ -397,16 +410,21 @@ with the line's QP and ``INVQ[QP]`` = round(65,536 / ``QSTEP[QP]``):
 ---------------------------
 
 Each of the 32 streams has, in flops, a valid flag, its newest frame number
-(16 bits), its block count (15 bits, ``width`` x ``height`` of its newest
-completed frame) and its base fullness ``B`` (13 bits). The window holds one
-slot for each stream and frame number modulo 32. Slot ``k`` of stream ``s``
-lies at address {``s``, ``k[4:2]``} of both memories, in bits
-16 ``k[1:0]`` + 15 to 16 ``k[1:0]``, as given in the following table.
+(16 bits) and its base fullness ``B`` (13 bits). The window holds one slot
+for each stream and frame number modulo 32, split over two memories, the
+window memory (256 x 128 bits) and the trajectory memory (256 x 64 bits).
+Slot ``k`` of stream ``s`` lies at address {``s``, ``k[4:2]``} of both, in
+window bits 32 ``k[1:0]`` + 31 to 32 ``k[1:0]`` and in trajectory bits
+16 ``k[1:0]`` + 15 to 16 ``k[1:0]``. The fields of a slot are given in the
+following table.
 
 ==================  =========  ==========================================
-Memory              Bits       Field
+Memory              Slot bits  Field
 ==================  =========  ==========================================
-window              15:0       x, mean block cost of the frame
+window              31         0
+                    30:16      block count of the frame, ``width`` x
+                               ``height``
+                    15:0       x, mean block cost of the frame
 trajectory          15         pending, the frame awaits its report
                     14:13      frame type
                     12:0       fullness after the frame, units of 1,024 bits
@@ -421,7 +439,7 @@ then reads as zero.
 -------------
 
 A completed frame ``f`` of stream ``s`` computes its x, sets the stream's
-block count and newest frame number, and writes slot ``f`` mod 32 with x,
+newest frame number, and writes slot ``f`` mod 32 with x, its block count,
 its type and the pending bit. A slot that was still pending is overwritten,
 and that frame is counted in ``RETIRED``. The trajectory is then recomputed
 (section 7.4), and the frame record gives the frame cost, the frame's
@@ -433,8 +451,8 @@ predicted size, its fullness and the peak fullness of the window.
 A report for frame ``f`` of stream ``s`` is dropped, and counted in
 ``LATE_REPORTS``, when the stream is not valid, when (newest - ``f``) modulo
 2^16 is 32 or more, or when slot ``f`` mod 32 is not pending. Otherwise the
-slot's x and type give the key and pair (section 6.1), the fitter is
-updated, the slot's pending bit is cleared, the base fullness becomes
+slot's x, block count and type give the key and pair (section 6.1), the fitter
+is updated, the slot's pending bit is cleared, the base fullness becomes
 clamp(``B`` + floor(bits / 1,024) - ``DRAIN[s]``, 0, 8,191), and the
 trajectory is recomputed. A report gives no record.
 
@@ -442,12 +460,12 @@ trajectory is recomputed. A report gives no record.
 --------------
 
 The trajectory of stream ``s`` with newest frame ``f`` is recomputed by
-visiting its slots in frame order, from slot (``f`` + 1) mod 32 to slot
-``f`` mod 32. The fullness starts at ``B``. At each pending slot the line of
-its key (stream and the slot's type) at the slot's x gives the frame size
-(section 6.4), the fullness becomes clamp(fullness + floor(size / 1,024) -
-``DRAIN[s]``, 0, 8,191), and the slot's fullness field is written with it.
-The peak fullness is the largest value written.
+visiting its slots in frame order, from slot (``f`` + 1) mod 32 to slot ``f``
+mod 32. The fullness starts at ``B``. At each pending slot the line of its key
+(stream and the slot's type) at the slot's x gives the frame size with the
+slot's own block count (section 6.4), the fullness becomes clamp(fullness +
+floor(size / 1,024) - ``DRAIN[s]``, 0, 8,191), and the slot's fullness field
+is written with it. The peak fullness is the largest value written.
 
 8 Back-end order
 ================
@@ -462,9 +480,10 @@ entry completes, including its record, before the next begins. The result of
 every packet sequence is therefore fixed by the order of the stream alone,
 whatever the stalls on either stream.
 
-A register write takes effect when its entry is executed, and a register
-read returns the value at that time. Frame starts, pixel blocks and BIST
-starts are applied by control directly in stream order.
+A register write takes effect when its entry is executed, and a register read
+returns the value that the packets ahead of it in the stream leave. Frame
+starts, pixel blocks and BIST starts are applied by control directly in stream
+order.
 
 9 Memory BIST
 =============
@@ -479,14 +498,15 @@ writes are made one at a time by a fabric-side agent through a
 request-acknowledge handshake, and its reads on the core side.
 
 A BIST start names the macros to test in a 10-bit mask (interface document,
-section 5). Control applies it in stream order. If a frame is open, the
-start is rejected and ``BIST_STATUS`` shows it. Otherwise it waits until the
-back-end queue, the lanes and the decision are empty and the above-mode
-staging word is written back, then runs the march. The parser accepts no
-packet after a BIST start until the start is rejected or the march has ended.
-Functional traffic is held off while the march runs. Its end sets the fail
-bit of each failing macro in ``BIST_STATUS`` and clears the fitter and
-predictor valid flags, since the march destroys the memory contents.
+section 5). A mask of 0 selects no macro, and the start runs as any other.
+Control applies it in stream order. If a frame is open, the start is rejected
+and ``BIST_STATUS`` shows it. Otherwise it waits until the back-end queue, the
+lanes and the decision are empty and the above-mode staging word is written
+back, then runs the march. The parser accepts no packet after a BIST start
+until the start is rejected or the march has ended. Functional traffic is held
+off while the march runs. Its end sets the fail bit of each failing macro in
+``BIST_STATUS`` and clears the fitter and predictor valid flags, since the
+march destroys the memory contents.
 
 10 Clock gating
 ===============
@@ -619,7 +639,7 @@ allow. Every strap stops at the keep-out's edge.
 
 The IR target of 3% per rail at 1.25 times full-load power is a limit of
 2.4% at the workload's power. For IR analysis each 256x64 and the 64x28 count
-at 3 mW, the 256x128 at 5 mW and the register file at 2 mW, at one access per
+at 3 mW, each 256x128 at 5 mW and the register file at 2 mW, at one access per
 cycle, scaled by the highest enable rate among the instances of each kind in
 the workload.
 
