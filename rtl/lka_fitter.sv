@@ -27,10 +27,11 @@ module lka_fitter (
     output logic        fit_done,
     output logic [15:0] fit_mean_x,
 
-    // line evaluation, one request every other cycle at most
+    // line evaluation, one request every third cycle at most
     input  logic        eval_valid,
     input  logic [1:0]  eval_type,
     input  logic [15:0] eval_x,
+    input  logic [14:0] eval_blocks,
     output logic        size_valid,
     output logic [31:0] size,
 
@@ -87,8 +88,7 @@ module lka_fitter (
     localparam logic [6:0] UP_FALLBACK      = 7'd70;
     localparam logic [6:0] LD_READ          = 7'd80;
     localparam logic [6:0] LD_TAKE          = 7'd83;
-    localparam logic [6:0] LD_SCALE         = 7'd84;
-    localparam logic [6:0] LD_FINISH        = 7'd92;
+    localparam logic [6:0] LD_FINISH        = 7'd87;
 
     // Multiply-add destinations
     localparam logic [3:0] DEST_NONE      = 4'd0;
@@ -102,8 +102,8 @@ module lka_fitter (
     localparam logic [3:0] DEST_NUMER     = 4'd8;
     localparam logic [3:0] DEST_SLOPE     = 4'd9;
     localparam logic [3:0] DEST_INTERCEPT = 4'd10;
-    localparam logic [3:0] DEST_SCALE     = 4'd11;
-    localparam logic [3:0] DEST_YHAT      = 4'd12;
+    localparam logic [3:0] DEST_YHAT      = 4'd11;
+    localparam logic [3:0] DEST_FRAME     = 4'd12;
     localparam logic [3:0] DEST_SIZE      = 4'd13;
 
     // ------------------------------------------------------------------------
@@ -147,10 +147,13 @@ module lka_fitter (
     logic [23:0]  line_slope     [4];
     logic [17:0]  line_intercept [4];
     logic [5:0]   line_qp        [4];
-    logic [27:0]  line_scale     [4];
     logic [15:0]  yhat;
-    logic         scale_pending;
-    logic [1:0]   scale_type;
+    logic [14:0]  yhat_blocks;
+    logic [1:0]   yhat_type;
+    logic         yhat_pending;
+    logic [30:0]  frame_yhat;
+    logic [1:0]   frame_type;
+    logic         frame_pending;
 
     logic         mac_start;
     logic [36:0]  mac_a;
@@ -161,10 +164,12 @@ module lka_fitter (
     logic [3:0]   mac_dest;
     logic [1:0]   mac_tag;
     logic [47:0]  mac_result;
-    logic [3:0]   dest_pipe [4];
-    logic [1:0]   tag_pipe  [4];
+    logic [3:0]   dest_pipe   [4];
+    logic [1:0]   tag_pipe    [4];
+    logic [14:0]  blocks_pipe [4];
     logic [3:0]   dest_out;
     logic [1:0]   tag_out;
+    logic [14:0]  blocks_out;
 
     logic         div_start;
     logic [47:0]  div_dividend;
@@ -192,7 +197,6 @@ module lka_fitter (
     logic [63:0]  history_merged;
     logic [1:0]   read_type;
     logic [1:0]   take_type;
-    logic [1:0]   load_type;
 
     // ------------------------------------------------------------------------
     // Tables
@@ -322,7 +326,6 @@ module lka_fitter (
     assign fitted        = (pair_count >= 5'd2) & ~denom_below & (denom != '0);
     assign read_type     = 2'(step - LD_READ);
     assign take_type     = 2'(step - LD_TAKE);
-    assign load_type     = 2'(step - LD_SCALE);
 
     always_comb begin
         case (step)
@@ -416,11 +419,18 @@ module lka_fitter (
         div_divisor        = '0;
         div_bits           = '0;
 
-        if (scale_pending) begin
+        // Evaluation passes: yhat, yhat x blocks, then x INVQ
+        if (frame_pending) begin
             mac_start = 1'b1;
-            mac_a     = {9'b0, line_scale[scale_type]};
-            mac_b     = {4'b0, yhat};
+            mac_a     = {6'b0, frame_yhat};
+            mac_b     = {7'b0, inverse_qstep(line_qp[frame_type])};
             mac_dest  = DEST_SIZE;
+        end else if (yhat_pending) begin
+            mac_start = 1'b1;
+            mac_a     = {21'b0, yhat};
+            mac_b     = {5'b0, yhat_blocks};
+            mac_dest  = DEST_FRAME;
+            mac_tag   = yhat_type;
         end else if (eval_valid) begin
             mac_start = 1'b1;
             mac_a     = {{13{line_slope[eval_type][23]}}, line_slope[eval_type]};
@@ -571,16 +581,6 @@ module lka_fitter (
                     div_divisor  = {25'b0, fit_blocks};
                     div_bits     = 5'd16;
                 end
-                LD_SCALE,
-                LD_SCALE + 7'd1,
-                LD_SCALE + 7'd2,
-                LD_SCALE + 7'd3: begin
-                    mac_start = 1'b1;
-                    mac_a     = {22'b0, fit_blocks};
-                    mac_b     = {7'b0, inverse_qstep(line_qp[load_type])};
-                    mac_dest  = DEST_SCALE;
-                    mac_tag   = load_type;
-                end
                 default: begin
                 end
             endcase
@@ -626,8 +626,21 @@ module lka_fitter (
         end
     end
 
-    assign dest_out = dest_pipe[3];
-    assign tag_out  = tag_pipe[3];
+    // Each slot's block count rides beside its first pass
+    always_ff @(posedge clk) begin
+        if (mac_dest == DEST_YHAT) begin
+            blocks_pipe[0] <= eval_blocks;
+        end
+        for (int i = 1; i < 4; i++) begin
+            if (dest_pipe[i-1] == DEST_YHAT) begin
+                blocks_pipe[i] <= blocks_pipe[i-1];
+            end
+        end
+    end
+
+    assign dest_out   = dest_pipe[3];
+    assign tag_out    = tag_pipe[3];
+    assign blocks_out = blocks_pipe[3];
 
     // ------------------------------------------------------------------------
     // Update datapath
@@ -709,7 +722,6 @@ module lka_fitter (
             DEST_NUMER:     numer       <= mac_result;
             DEST_SLOPE:     slope       <= mac_result[23:0];
             DEST_INTERCEPT: intercept   <= mac_result[17:0];
-            DEST_SCALE:     line_scale[tag_out] <= mac_result[27:0];
             default: begin
             end
         endcase
@@ -740,17 +752,20 @@ module lka_fitter (
     // The first pass adds intercept x 256, so yhat is bits 23:8 clamped
     always_ff @(posedge clk) begin
         if (rst) begin
-            scale_pending <= 1'b0;
+            yhat_pending  <= 1'b0;
+            frame_pending <= 1'b0;
             size_valid    <= 1'b0;
         end else begin
-            scale_pending <= (dest_out == DEST_YHAT);
+            yhat_pending  <= (dest_out == DEST_YHAT);
+            frame_pending <= (dest_out == DEST_FRAME);
             size_valid    <= (dest_out == DEST_SIZE);
         end
     end
 
     always_ff @(posedge clk) begin
         if (dest_out == DEST_YHAT) begin
-            scale_type <= tag_out;
+            yhat_type   <= tag_out;
+            yhat_blocks <= blocks_out;
             if (mac_result[47]) begin
                 yhat <= '0;
             end else if (mac_result[46:24] != '0) begin
@@ -758,6 +773,10 @@ module lka_fitter (
             end else begin
                 yhat <= mac_result[23:8];
             end
+        end
+        if (dest_out == DEST_FRAME) begin
+            frame_type <= tag_out;
+            frame_yhat <= mac_result[30:0];
         end
         if (dest_out == DEST_SIZE) begin
             size <= mac_result[43:12];
@@ -929,5 +948,13 @@ module lka_fitter (
         .bist_clear (bist_clear),
         .bist_fail  (bist_fail_sums)
     );
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    // An evaluation never meets a later pass of another slot, which would
+    // take the multiply-add from it
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) eval_valid |-> !(yhat_pending || frame_pending));
 
 endmodule

@@ -51,6 +51,7 @@ module lka_predictor (
     output logic         eval_valid,
     output logic [1:0]   eval_type,
     output logic [15:0]  eval_x,
+    output logic [14:0]  eval_blocks,
     input  logic         size_valid,
     input  logic [31:0]  size,
 
@@ -103,11 +104,9 @@ module lka_predictor (
 
     logic [31:0] stream_valid;
     logic [15:0] stream_newest [32];
-    logic [14:0] stream_blocks [32];
     logic [12:0] stream_base   [32];
     logic        current_valid;
     logic [15:0] current_newest;
-    logic [14:0] current_blocks;
     logic [12:0] current_base;
     logic [12:0] current_drain;
 
@@ -117,6 +116,7 @@ module lka_predictor (
     logic [1:0]  slot_position;
     logic [15:0] slot_field;
     logic [15:0] slot_x;
+    logic [14:0] slot_blocks;
     logic [31:0] read_data;
 
     logic [4:0]  walk_newest_slot;
@@ -146,7 +146,7 @@ module lka_predictor (
     logic [2:0]  held_word;
     logic [3:0]  range_mask;
     logic [63:0] consume_traj;
-    logic [63:0] consume_window;
+    logic [127:0] consume_window;
     logic [3:0]  consume_mask;
     logic        consume_dirty;
     logic        consume_retire;
@@ -160,9 +160,9 @@ module lka_predictor (
     logic [1:0]  queue_tail;
     logic        writeback_now;
     logic [3:0]  offer_mask;
-    logic [63:0] offer_window;
+    logic [127:0] offer_window;
     logic [1:0]  offer_entry;
-    logic        offer_phase;
+    logic [1:0]  offer_phase;
     logic        offer_now;
     logic [1:0]  offer_position;
     logic        fill_pending;
@@ -187,8 +187,8 @@ module lka_predictor (
     logic        window_ce;
     logic        window_we;
     logic [7:0]  window_addr;
-    logic [63:0] window_wdata;
-    logic [63:0] window_rdata;
+    logic [127:0] window_wdata;
+    logic [127:0] window_rdata;
 
     // ------------------------------------------------------------------------
     // Functions
@@ -236,7 +236,8 @@ module lka_predictor (
     assign slot_word     = (entry_kind == KIND_WINDOW) ? entry_slot[4:2] : entry_frame[4:2];
     assign slot_position = (entry_kind == KIND_WINDOW) ? entry_slot[1:0] : entry_frame[1:0];
     assign slot_field    = traj_rdata[16*slot_position +: 16];
-    assign slot_x        = window_rdata[16*slot_position +: 16];
+    assign slot_x        = window_rdata[32*slot_position +: 16];
+    assign slot_blocks   = window_rdata[32*slot_position+16 +: 15];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -372,7 +373,6 @@ module lka_predictor (
         if (state == ST_LOOKUP) begin
             current_valid  <= stream_valid[entry_stream];
             current_newest <= stream_newest[entry_stream];
-            current_blocks <= stream_blocks[entry_stream];
             current_base   <= stream_base[entry_stream];
             current_drain  <= drain[13*entry_stream +: 13];
         end
@@ -421,7 +421,7 @@ module lka_predictor (
                 fit_x      <= slot_x;
                 fit_value  <= entry_value;
                 fit_qp     <= entry_qp;
-                fit_blocks <= current_blocks;
+                fit_blocks <= slot_blocks;
             end
             ST_FIT_UPDATE: begin
                 if (fit_done) begin
@@ -447,7 +447,6 @@ module lka_predictor (
             stream_base[entry_stream] <= walk_base;
             if (entry_kind == KIND_FRAME_END) begin
                 stream_newest[entry_stream] <= entry_frame;
-                stream_blocks[entry_stream] <= entry_blocks;
             end
         end
     end
@@ -488,7 +487,7 @@ module lka_predictor (
             if (held_last && walk_insert && (walk_end_position == 2'(p))) begin
                 consume_retire              = consume_traj[16*p+15];
                 consume_traj[16*p+13 +: 3]  = {1'b1, entry_type};
-                consume_window[16*p +: 16]  = insert_x;
+                consume_window[32*p +: 32]  = {1'b0, entry_blocks, insert_x};
             end
         end
 
@@ -501,7 +500,7 @@ module lka_predictor (
     assign queue_tail    = queue_head + queue_count[1:0];
     assign consume_now   = walk_active & held_valid & (offer_mask == '0) & ~queue_count[2];
     assign writeback_now = walk_active & (queue_count != '0) & (queue_fill[queue_head] == '0);
-    assign offer_now     = walk_active & (offer_mask != '0) & ~offer_phase;
+    assign offer_now     = walk_active & (offer_mask != '0) & (offer_phase == 2'd0);
     assign offer_position = lowest_set(offer_mask);
 
     // A word is not read while an older copy of it waits in the queue. The
@@ -562,7 +561,7 @@ module lka_predictor (
             queue_head    <= '0;
             queue_count   <= '0;
             offer_mask    <= '0;
-            offer_phase   <= 1'b0;
+            offer_phase   <= '0;
             eval_valid    <= 1'b0;
             fill_pending  <= 1'b0;
             count_retired <= 1'b0;
@@ -573,7 +572,7 @@ module lka_predictor (
             eval_valid    <= 1'b0;
             count_retired <= 1'b0;
             fill_pending  <= size_valid;
-            offer_phase   <= walk_active & ~offer_phase;
+            offer_phase   <= (walk_active && offer_phase != 2'd2) ? offer_phase + 2'd1 : 2'd0;
             fetch_access  <= fetch_now;
             fetch_load    <= fetch_access;
 
@@ -615,13 +614,15 @@ module lka_predictor (
                 count_retired <= consume_retire;
             end
 
-            // Offer one pending slot every other cycle, so that the fitter's
-            // second pass of each slot never meets the first pass of another
+            // Offer one pending slot every third cycle. The fitter's three
+            // passes of a slot then fall on different phases, so a later pass
+            // never meets the first pass of another slot.
             if (offer_now) begin
                 offer_mask[offer_position] <= 1'b0;
                 eval_valid                 <= 1'b1;
                 eval_type                  <= queue_traj[offer_entry][16*offer_position+13 +: 2];
-                eval_x                     <= offer_window[16*offer_position +: 16];
+                eval_x                     <= offer_window[32*offer_position +: 16];
+                eval_blocks                <= offer_window[32*offer_position+16 +: 15];
             end
 
             // Fill a fullness into its word
@@ -768,7 +769,7 @@ module lka_predictor (
     // Memories
     // ------------------------------------------------------------------------
 
-    lka_sram_256x64 u_window (
+    lka_sram_256x128 u_window (
         .clk        (clk),
         .rst        (rst),
         .ce         (window_ce),

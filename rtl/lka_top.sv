@@ -248,6 +248,7 @@ module lka_top #(
     logic        eval_valid;
     logic [1:0]  eval_type;
     logic [15:0] eval_x;
+    logic [14:0] eval_blocks;
     logic        size_valid;
     logic [31:0] size;
 
@@ -488,6 +489,7 @@ module lka_top #(
         .eval_valid           (eval_valid),
         .eval_type            (eval_type),
         .eval_x               (eval_x),
+        .eval_blocks          (eval_blocks),
         .size_valid           (size_valid),
         .size                 (size),
         .bist_sel_window      (bist_sel[8]),
@@ -523,6 +525,7 @@ module lka_top #(
         .eval_valid         (eval_valid),
         .eval_type          (eval_type),
         .eval_x             (eval_x),
+        .eval_blocks        (eval_blocks),
         .size_valid         (size_valid),
         .size               (size),
         .bist_sel_history0  (bist_sel[3]),

@@ -80,6 +80,7 @@ module backend_tb;
     logic         eval_valid;
     logic [1:0]   eval_type;
     logic [15:0]  eval_x;
+    logic [14:0]  eval_blocks;
     logic         size_valid;
     logic [31:0]  size;
     logic [5:0]   bist_fail;
@@ -136,6 +137,7 @@ module backend_tb;
         .eval_valid           (eval_valid),
         .eval_type            (eval_type),
         .eval_x               (eval_x),
+        .eval_blocks          (eval_blocks),
         .size_valid           (size_valid),
         .size                 (size),
         .bist_sel_window      (1'b0),
@@ -171,6 +173,7 @@ module backend_tb;
         .eval_valid         (eval_valid),
         .eval_type          (eval_type),
         .eval_x             (eval_x),
+        .eval_blocks        (eval_blocks),
         .size_valid         (size_valid),
         .size               (size),
         .bist_sel_history0  (1'b0),
