@@ -170,9 +170,10 @@ module bist_tb;
     logic [9:0] stuck_sel;
 
     logic [63:0]  rdata_rf;
-    logic [63:0]  rdata_64 [7];
+    logic [63:0]  rdata_64 [6];
     logic [27:0]  rdata_mode;
     logic [127:0] rdata_sums;
+    logic [127:0] rdata_window;
 
     lka_bist u_bist (
         .clk          (clk_core),
@@ -235,10 +236,9 @@ module bist_tb;
         end
     end
 
-    // 256x64 macros: above row (1), history 0 to 3 (3 to 6), window (8),
-    // trajectory (9)
-    for (genvar m = 0; m < 7; m++) begin : gen_sram_64
-        localparam int BIT = (m == 0) ? 1 : (m < 5) ? (m + 2) : (m + 3);
+    // 256x64 macros: above row (1), history 0 to 3 (3 to 6), trajectory (9)
+    for (genvar m = 0; m < 6; m++) begin : gen_sram_64
+        localparam int BIT = (m == 0) ? 1 : (m < 5) ? (m + 2) : 9;
 
         lka_sram_256x64 u_sram (
             .clk        (clk_core),
@@ -294,9 +294,27 @@ module bist_tb;
         .bist_fail  (good_fail[7])
     );
 
+    // Predictor window, bit 8
+    lka_sram_256x128 u_window (
+        .clk        (clk_core),
+        .rst        (rst_core),
+        .ce         (1'b0),
+        .we         (1'b0),
+        .addr       (8'd0),
+        .wdata      (128'd0),
+        .rdata      (rdata_window),
+        .bist_sel   (good_sel[8]),
+        .bist_ce    (bist_ce),
+        .bist_we    (bist_we),
+        .bist_addr  (bist_addr),
+        .bist_data  (bist_data),
+        .bist_clear (bist_clear),
+        .bist_fail  (good_fail[8])
+    );
+
     // Faulty copies: in the 64x28 a bit of the last word stuck at 1. In the
-    // 256x64 the fifth write to the last word, the w0 of the fourth element,
-    // leaves a bit at 1, which only the final read can see.
+    // 256x128 the fifth write to the last word, the w0 of the fourth element,
+    // leaves its top bit at 1, which only the final read can see.
     stuck_sram #(
         .WIDTH       (28),
         .ADDR_WIDTH  (6),
@@ -316,10 +334,10 @@ module bist_tb;
     );
 
     stuck_sram #(
-        .WIDTH       (64),
+        .WIDTH       (128),
         .ADDR_WIDTH  (8),
         .STUCK_WORD    (255),
-        .STUCK_BIT     (63),
+        .STUCK_BIT     (127),
         .FAILING_WRITE (5)
     ) u_stuck_window (
         .clk        (clk_core),
