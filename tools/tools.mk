@@ -26,6 +26,12 @@ EQUIVALENCE_MUTANT = tools/eqcheck_mutant.sh
 # check or assertion
 SIMULATE = poppy sim --threads 2
 
+# Random power-up state: $(call RANDOM_START,SEED,MODULE) starts every
+# register and memory of each MODULE instance from values drawn from SEED
+# instead of unknown. A violated unique or priority check then fails the
+# run, where it would otherwise only warn.
+RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --violations error
+
 # Failed assertions in a simulation log: $(FAILED_ASSERTS) LOG prints
 # FILE:LINE of each
 FAILED_ASSERTS = tools/failed_asserts.sh
