@@ -54,7 +54,13 @@ ci: synth floorplan place equivalence early check-floorplan check-floorplan-fail
 # Unit benches and the model's own tests
 # ----------------------------------------------------------------------------
 
-UNIT_BENCHES = compute backend fitter_arith crossing control bist
+UNIT_BENCHES = compute backend fitter_arith crossing control bist lane
+
+# The lane bench runs once more for each seed, with the lanes' registers
+# starting from random values as at power-up. A four-state run starts them
+# unknown, which matches no case item and so hides a check that fires on
+# them before the first job.
+LANE_SEEDS = 1 2 3 4 5 6 7 8
 
 unit:
 	@mkdir -p $(BUILD)/unit
@@ -69,6 +75,19 @@ unit:
 	@$(SIMULATE) model/lka_model_pkg.sv tests/model/lka_model_test.sv --top lka_model_test \
 	    > $(BUILD)/unit/model.log 2>&1 || { tail -5 $(BUILD)/unit/model.log; exit 1; }
 	@grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/unit/model.log
+	@status=0; \
+	for seed in $(LANE_SEEDS); do \
+	    log=$(BUILD)/unit/lane_seed$$seed.log; \
+	    if $(SIMULATE) $(call RANDOM_START,$$seed,lka_lane) -f tests/unit/lane.f --top lane_tb > $$log 2>&1 \
+	            && grep -q '^UNIT PASS' $$log; then \
+	        echo "lane from random state $$seed: pass"; \
+	    else \
+	        places=$$($(FAILED_ASSERTS) $$log | paste -sd ' '); \
+	        echo "lane from random state $$seed: FAIL$${places:+ at $$places}, see $$log"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Synthesis
