@@ -426,6 +426,43 @@ reset-sim:
 reset-sim-fails:
 	$(call expect_fail,reset_sim_bad,$(SIMULATE) tests/cases/reset_bad_top.sv -f tests/reset/reset.f --top lka_reset_tb)
 
+# Power-up from random register and memory values at three, four and five
+# lanes: both resets held for 12 fabric cycles, then a frame of one block.
+# Each run must give its records with no assertion or case check failed.
+# The bad case adds a case check on a register that no reset sets.
+RANDOM_START_LANES := 3 4 5
+RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8
+RANDOM_START_RUNS  := $(foreach lanes,$(RANDOM_START_LANES),$(foreach seed,$(RANDOM_START_SEEDS),lanes$(lanes)_seed$(seed)))
+
+# $(call random_start_run,RUN,MORE FILES): the bench command of run
+# lanesL_seedS
+random_start_run = $(SIMULATE) --timescale 1ns/1ps \
+    $(call RANDOM_START,$(patsubst seed%,%,$(lastword $(subst _, ,$(1)))),lka_top) \
+    $(call TOP_PARAMETER,LANES,$(patsubst lanes%,%,$(firstword $(subst _, ,$(1))))) \
+    $(RTL_FILES) sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv $(2) -f tb/bench.f --top lka_tb \
+    +test=single +power_up
+
+.PHONY: random-start random-start-fails random-start-runs
+
+# Every call runs the bench again
+random-start-runs:
+
+$(CHECKS)/random_start/%.log: random-start-runs
+	@mkdir -p $(@D)
+	@$(call random_start_run,$*) > $@ 2>&1; echo "exit $$?" >> $@
+
+$(CHECKS)/random_start_bad/%.log: random-start-runs
+	@mkdir -p $(@D)
+	@$(call random_start_run,$*,tests/cases/random_start_bad.sv) > $@ 2>&1; echo "exit $$?" >> $@
+
+random-start: $(RANDOM_START_RUNS:%=$(CHECKS)/random_start/%.log)
+	$(call run_check,random_start,scripts/random_start.sh $(FAILED_ASSERTS) $^)
+
+random-start-fails: $(RANDOM_START_RUNS:%=$(CHECKS)/random_start_bad/%.log)
+	$(call expect_fail,random_start_bad,scripts/random_start.sh $(FAILED_ASSERTS) $^)
+	@grep -q '^MISS tests/cases/random_start_bad.sv' $(CHECKS)/random_start_bad.log \
+	    || { echo "random_start_bad: the bad case's check never failed"; exit 1; }
+
 # SRAM enables while the engine idles, on the RTL
 idle-sram:
 	$(call run_check,idle_sram,$(SIMULATE) $(RTL_FILES) -f tests/idle/idle.f --top lka_idle_tb)

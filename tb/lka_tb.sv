@@ -3,7 +3,9 @@
 // Self-checking top-level testbench of lka_top
 // ----------------------------------------------------------------------------
 
-module lka_tb;
+module lka_tb #(
+    parameter int LANES = 4
+);
 
     timeunit 1ns;
     timeprecision 1ps;
@@ -39,7 +41,9 @@ module lka_tb;
     logic [7:0]  test_scan_in = '0;
     wire  [7:0]  test_scan_out;
 
-    lka_top dut (
+    lka_top #(
+        .LANES (LANES)
+    ) dut (
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tuser  (s_axis_tuser),
         .s_axis_tlast  (s_axis_tlast),
@@ -576,6 +580,7 @@ module lka_tb;
             "row":      test_sizes();
             "contexts": test_contexts();
             "fitter":   test_fitter();
+            "single":   test_single();
             default:    bench_error($sformatf("unknown test %s", name));
         endcase
     endtask
@@ -616,6 +621,14 @@ module lka_tb;
         // output held over whole frames, after the measurement
         held_frame("workload hold 1", 0, 300, 6, 4);
         held_frame("workload hold 2", 17, 301, 10, 3);
+    endtask
+
+    // One frame of a single block
+    task automatic test_single();
+        lka_picture picture;
+
+        picture = new(random);
+        stimulus.put_frame(0, 0, 0, 30, 1, 1, picture);
     endtask
 
     // A block every 64 core cycles, a quarter of the full load
@@ -1484,13 +1497,20 @@ module lka_tb;
             end
         join_none
 
-        // power-on reset, both domains
+        // power-on reset, both domains, or with +power_up both released
+        // together after 12 fabric cycles
         rst_core_n = 1'b0;
         rst_fab_n = 1'b0;
-        core_cycles(24);
-        rst_fab_n = 1'b1;
-        core_cycles(3);
-        rst_core_n = 1'b1;
+        if ($test$plusargs("power_up")) begin
+            fab_cycles(12);
+            rst_fab_n = 1'b1;
+            rst_core_n = 1'b1;
+        end else begin
+            core_cycles(24);
+            rst_fab_n = 1'b1;
+            core_cycles(3);
+            rst_core_n = 1'b1;
+        end
         fab_cycles(4);
         armed = 1;
 
