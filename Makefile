@@ -54,7 +54,13 @@ ci: synth floorplan place equivalence early check-floorplan check-floorplan-fail
 # Unit benches and the model's own tests
 # ----------------------------------------------------------------------------
 
-UNIT_BENCHES = compute backend fitter_arith crossing control bist
+UNIT_BENCHES = compute backend fitter_arith crossing control bist lane
+
+# The lane bench runs once more for each seed, with the lanes' registers
+# starting from random values as at power-up. A four-state run starts them
+# unknown, which matches no case item and so hides a check that fires on
+# them before the first job.
+LANE_SEEDS = 1 2 3 4 5 6 7 8
 
 unit:
 	@mkdir -p $(BUILD)/unit
@@ -69,6 +75,19 @@ unit:
 	@$(SIMULATE) model/lka_model_pkg.sv tests/model/lka_model_test.sv --top lka_model_test \
 	    > $(BUILD)/unit/model.log 2>&1 || { tail -5 $(BUILD)/unit/model.log; exit 1; }
 	@grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/unit/model.log
+	@status=0; \
+	for seed in $(LANE_SEEDS); do \
+	    log=$(BUILD)/unit/lane_seed$$seed.log; \
+	    if $(SIMULATE) $(call RANDOM_START,$$seed,lka_lane) -f tests/unit/lane.f --top lane_tb > $$log 2>&1 \
+	            && grep -q '^UNIT PASS' $$log; then \
+	        echo "lane from random state $$seed: pass"; \
+	    else \
+	        places=$$($(FAILED_ASSERTS) $$log | paste -sd ' '); \
+	        echo "lane from random state $$seed: FAIL$${places:+ at $$places}, see $$log"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -406,6 +425,43 @@ reset-sim:
 
 reset-sim-fails:
 	$(call expect_fail,reset_sim_bad,$(SIMULATE) tests/cases/reset_bad_top.sv -f tests/reset/reset.f --top lka_reset_tb)
+
+# Power-up from random register and memory values at three, four and five
+# lanes: both resets held for 12 fabric cycles, then a frame of one block.
+# Each run must give its records with no assertion or case check failed.
+# The bad case adds a case check on a register that no reset sets.
+RANDOM_START_LANES := 3 4 5
+RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8
+RANDOM_START_RUNS  := $(foreach lanes,$(RANDOM_START_LANES),$(foreach seed,$(RANDOM_START_SEEDS),lanes$(lanes)_seed$(seed)))
+
+# $(call random_start_run,RUN,MORE FILES): the bench command of run
+# lanesL_seedS
+random_start_run = $(SIMULATE) --timescale 1ns/1ps \
+    $(call RANDOM_START,$(patsubst seed%,%,$(lastword $(subst _, ,$(1)))),lka_top) \
+    $(call TOP_PARAMETER,LANES,$(patsubst lanes%,%,$(firstword $(subst _, ,$(1))))) \
+    $(RTL_FILES) sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv $(2) -f tb/bench.f --top lka_tb \
+    +test=single +power_up
+
+.PHONY: random-start random-start-fails random-start-runs
+
+# Every call runs the bench again
+random-start-runs:
+
+$(CHECKS)/random_start/%.log: random-start-runs
+	@mkdir -p $(@D)
+	@$(call random_start_run,$*) > $@ 2>&1; echo "exit $$?" >> $@
+
+$(CHECKS)/random_start_bad/%.log: random-start-runs
+	@mkdir -p $(@D)
+	@$(call random_start_run,$*,tests/cases/random_start_bad.sv) > $@ 2>&1; echo "exit $$?" >> $@
+
+random-start: $(RANDOM_START_RUNS:%=$(CHECKS)/random_start/%.log)
+	$(call run_check,random_start,scripts/random_start.sh $(FAILED_ASSERTS) $^)
+
+random-start-fails: $(RANDOM_START_RUNS:%=$(CHECKS)/random_start_bad/%.log)
+	$(call expect_fail,random_start_bad,scripts/random_start.sh $(FAILED_ASSERTS) $^)
+	@grep -q '^MISS tests/cases/random_start_bad.sv' $(CHECKS)/random_start_bad.log \
+	    || { echo "random_start_bad: the bad case's check never failed"; exit 1; }
 
 # SRAM enables while the engine idles, on the RTL
 idle-sram:

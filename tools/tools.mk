@@ -26,6 +26,15 @@ EQUIVALENCE_MUTANT = tools/eqcheck_mutant.sh
 # check or assertion
 SIMULATE = poppy sim --threads 2
 
+# Random power-up state: $(call RANDOM_START,SEED,MODULE) starts every
+# register and memory of each MODULE instance from values drawn from SEED
+# instead of unknown. A violated unique or priority check then fails the
+# run, where it would otherwise only warn.
+RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --violations error
+
+# A parameter of the top module: $(call TOP_PARAMETER,NAME,VALUE)
+TOP_PARAMETER = -G $(1)=$(2)
+
 # Failed assertions in a simulation log: $(FAILED_ASSERTS) LOG prints
 # FILE:LINE of each
 FAILED_ASSERTS = tools/failed_asserts.sh
