@@ -38,8 +38,8 @@ set macro_plan {
     u_fitter.u_history2.u_macro       100.0  102.0  MY
     u_fitter.u_sums.u_macro           138.0    0.0  R0
     u_fitter.u_history3.u_macro       138.0  102.0  R0
-    u_predictor.u_window.u_macro       east   36.0  R0
-    u_predictor.u_trajectory.u_macro   east   90.0  R0
+    u_predictor.u_window.u_macro       east   28.0  R0
+    u_predictor.u_trajectory.u_macro   east  106.0  R0
 }
 
 # Pins by edge
