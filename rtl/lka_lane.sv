@@ -532,7 +532,7 @@ module lka_lane #(
     always_comb begin
         for (int j = 0; j < 4; j++) begin
             for (int i = 0; i < 4; i++) begin
-                unique case (1'b1)
+                case (1'b1)
                     s1_mode[MODE_PLANAR]:                 predicted[4*j+i] = planar[4*j+i];
                     s1_mode[MODE_DC] | s1_mode[MODE_VER]: predicted[4*j+i] = s1_line[i];
                     s1_mode[MODE_HOR]:                    predicted[4*j+i] = s1_line[j];
@@ -687,7 +687,7 @@ module lka_lane #(
     assign busy = load_late | s1_valid | s2_valid | s3_valid | s4_valid | satd_valid;
 
     // ------------------------------------------------------------------------
-    // Stage enable checks
+    // Checks
     // ------------------------------------------------------------------------
 
     // Every stage takes the job that the stage before it holds, and stage 1
@@ -699,5 +699,14 @@ module lka_lane #(
     endproperty
 
     assert property (stages_take_jobs);
+
+    // The mode register has no reset and is loaded only with a job, so its
+    // one-hot form is checked only while stage 1 holds one
+    property mode_one_hot;
+        @(posedge clk) disable iff (rst !== 1'b0)
+            s1_valid |-> $onehot(s1_mode);
+    endproperty
+
+    assert property (mode_one_hot);
 
 endmodule
