@@ -242,11 +242,11 @@ module backend_tb;
 
     bit     stream_valid  [32];
     int     stream_newest [32];
-    longint stream_blocks [32];
     int     stream_base   [32];
     bit     slot_pending  [32][32];
     int     slot_type     [32][32];
     longint slot_x        [32][32];
+    longint slot_blocks   [32][32];
     int     slot_fullness [32][32];
     bit     slot_written  [32][32];
 
@@ -322,7 +322,7 @@ module backend_tb;
         for (int i = 1; i <= 32; i++) begin
             k = (stream_newest[s] + i) % 32;
             if (slot_pending[s][k]) begin
-                last_size           = line_size(4 * s + slot_type[s][k], slot_x[s][k], stream_blocks[s]);
+                last_size           = line_size(4 * s + slot_type[s][k], slot_x[s][k], slot_blocks[s][k]);
                 level               = fullness_step(level, last_size, int'(drain_register[s]));
                 slot_fullness[s][k] = level;
                 last_fullness       = level;
@@ -430,18 +430,19 @@ module backend_tb;
                         slot_type[s][i]     = '0;
                         slot_fullness[s][i] = '0;
                         slot_x[s][i]        = '0;
+                        slot_blocks[s][i]   = '0;
                         slot_written[s][i]  = 1'b1;
                     end
                     stream_base[s]  = 0;
                     stream_valid[s] = 1'b1;
                 end
-                stream_blocks[s] = e.blocks;
                 stream_newest[s] = e.frame;
                 k = e.frame % 32;
                 if (slot_pending[s][k]) begin
                     expected_retired++;
                 end
                 slot_x[s][k]       = x;
+                slot_blocks[s][k]  = e.blocks;
                 slot_type[s][k]    = e.frame_type;
                 slot_pending[s][k] = 1'b1;
                 slot_written[s][k] = 1'b1;
@@ -456,7 +457,7 @@ module backend_tb;
                     return;
                 end
                 x = slot_x[s][k];
-                y = clamp((e.value * qstep_of(e.qp)) / (16 * stream_blocks[s]), 0, 65535);
+                y = clamp((e.value * qstep_of(e.qp)) / (16 * slot_blocks[s][k]), 0, 65535);
                 refit(4 * s + slot_type[s][k], x, y, e.qp);
                 slot_pending[s][k] = 1'b0;
                 stream_base[s]     = fullness_step(stream_base[s], e.value, int'(drain_register[s]));
@@ -891,7 +892,7 @@ module backend_tb;
                     e     = report(s, done_frames[s][index], $urandom_range(10, 45), 0);
                     done_frames[s].delete(index);
                     if (stream_valid[s]) begin
-                        e.value = bits_for(slot_x[s][e.frame % 32] / 4 + longint'($urandom_range(0, 200)), e.qp, stream_blocks[s]);
+                        e.value = bits_for(slot_x[s][e.frame % 32] / 4 + longint'($urandom_range(0, 200)), e.qp, slot_blocks[s][e.frame % 32]);
                     end
                 end else begin
                     e = report(s, next_frame[s] - $urandom_range(0, 60), $urandom_range(0, 63), longint'($urandom()));
