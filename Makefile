@@ -361,7 +361,7 @@ STITCH_LOG    := $(BUILD)/orfs/logs/asap7/lka/base/3_1_place_gp_skip_io.log
 
 # These read the results of the flow and never run its stages
 TARGET_CHECKS = slvt clock-gating clock-tree reset-sim idle-sram scan-shift power-ratio macro-rates \
-                check-abstract run-times enable-asserts spare-cells
+                check-abstract run-times enable-asserts spare-cells random-start
 
 $(TARGET_CHECKS) $(addsuffix -fails,$(TARGET_CHECKS)): override THREADS = $(CHECK_THREADS)
 

@@ -1601,7 +1601,15 @@ module lka_tb #(
         rst_core_n = 1'b0;
         rst_fab_n = 1'b0;
         if ($test$plusargs("power_up")) begin
-            fab_cycles(12);
+            // From a random power-up state no flop holds a defined value
+            // until the synchronized resets have reached it, so the design's
+            // assertions start after 4 fabric cycles of reset. In four-state
+            // runs the unknown reset keeps them off for the same time. Case
+            // checks stay on throughout.
+            $assertoff;
+            fab_cycles(4);
+            $asserton;
+            fab_cycles(8);
             rst_fab_n = 1'b1;
             rst_core_n = 1'b1;
         end else begin
