@@ -32,9 +32,6 @@ SIMULATE = poppy sim --threads 2
 # run, where it would otherwise only warn.
 RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --violations error
 
-# A parameter of the top module: $(call TOP_PARAMETER,NAME,VALUE)
-TOP_PARAMETER = -G $(1)=$(2)
-
 # Failed assertions in a simulation log: $(FAILED_ASSERTS) LOG prints
 # FILE:LINE of each
 FAILED_ASSERTS = tools/failed_asserts.sh
