@@ -434,12 +434,20 @@ RANDOM_START_LANES := 3 4 5
 RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8
 RANDOM_START_RUNS  := $(foreach lanes,$(RANDOM_START_LANES),$(foreach seed,$(RANDOM_START_SEEDS),lanes$(lanes)_seed$(seed)))
 
-# $(call random_start_run,RUN,MORE FILES): the bench command of run
+# The bench sets no parameter of the design, so each run compiles a copy of
+# lka_top with its lane count as the default.
+random_start_lanes = $(patsubst lanes%,%,$(firstword $(subst _, ,$(1))))
+random_start_seed  = $(patsubst seed%,%,$(lastword $(subst _, ,$(1))))
+
+# $(call random_start_top,RUN,DIR): writes that copy into DIR
+random_start_top = sed 's/^\( *parameter int LANES = \)4$$/\1$(call random_start_lanes,$(1))/' rtl/lka_top.sv \
+    > $(2)/lka_top_$(1).sv && grep -q '^ *parameter int LANES = $(call random_start_lanes,$(1))$$' $(2)/lka_top_$(1).sv
+
+# $(call random_start_run,RUN,DIR,MORE FILES): the bench command of run
 # lanesL_seedS
-random_start_run = $(SIMULATE) --timescale 1ns/1ps \
-    $(call RANDOM_START,$(patsubst seed%,%,$(lastword $(subst _, ,$(1)))),lka_top) \
-    $(call TOP_PARAMETER,LANES,$(patsubst lanes%,%,$(firstword $(subst _, ,$(1))))) \
-    $(RTL_FILES) sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv $(2) -f tb/bench.f --top lka_tb \
+random_start_run = $(SIMULATE) --timescale 1ns/1ps $(call RANDOM_START,$(call random_start_seed,$(1)),lka_top) \
+    $(filter-out rtl/lka_top.sv,$(RTL_FILES)) $(2)/lka_top_$(1).sv \
+    sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv $(3) -f tb/bench.f --top lka_tb \
     +test=single +power_up
 
 .PHONY: random-start random-start-fails random-start-runs
@@ -449,11 +457,13 @@ random-start-runs:
 
 $(CHECKS)/random_start/%.log: random-start-runs
 	@mkdir -p $(@D)
-	@$(call random_start_run,$*) > $@ 2>&1; echo "exit $$?" >> $@
+	@$(call random_start_top,$*,$(@D))
+	@$(call random_start_run,$*,$(@D)) > $@ 2>&1; echo "exit $$?" >> $@
 
 $(CHECKS)/random_start_bad/%.log: random-start-runs
 	@mkdir -p $(@D)
-	@$(call random_start_run,$*,tests/cases/random_start_bad.sv) > $@ 2>&1; echo "exit $$?" >> $@
+	@$(call random_start_top,$*,$(@D))
+	@$(call random_start_run,$*,$(@D),tests/cases/random_start_bad.sv) > $@ 2>&1; echo "exit $$?" >> $@
 
 random-start: $(RANDOM_START_RUNS:%=$(CHECKS)/random_start/%.log)
 	$(call run_check,random_start,scripts/random_start.sh $(FAILED_ASSERTS) $^)

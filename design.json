@@ -74,9 +74,8 @@
       "+test=stalls",
       "+test=stalls +seed=2",
       "+test=sizes +full_frame",
-      "+test=resize",
       "+test=contexts",
-      "+test=fitter"
+      "+test=resize,fitter"
     ]
   },
   "spec": "doc/specification.rst",

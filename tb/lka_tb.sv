@@ -3,9 +3,7 @@
 // Self-checking top-level testbench of lka_top
 // ----------------------------------------------------------------------------
 
-module lka_tb #(
-    parameter int LANES = 4
-);
+module lka_tb;
 
     timeunit 1ns;
     timeprecision 1ps;
@@ -41,9 +39,7 @@ module lka_tb #(
     logic [7:0]  test_scan_in = '0;
     wire  [7:0]  test_scan_out;
 
-    lka_top #(
-        .LANES (LANES)
-    ) dut (
+    lka_top dut (
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tuser  (s_axis_tuser),
         .s_axis_tlast  (s_axis_tlast),
@@ -555,7 +551,7 @@ module lka_tb #(
     // Tests
     // ------------------------------------------------------------------------
 
-    function automatic realtime test_watchdog(input string name);
+    function automatic realtime one_watchdog(input string name);
         case (name)
             "bist":   return 3000000.0;
             "sizes":  return $test$plusargs("full_frame") ? 1500000.0 : 400000.0;
@@ -566,7 +562,7 @@ module lka_tb #(
         endcase
     endfunction
 
-    task automatic run_test(input string name);
+    task automatic run_one(input string name);
         case (name)
             "workload": test_workload();
             "quarter":  test_quarter();
@@ -584,6 +580,29 @@ module lka_tb #(
             "single":   test_single();
             default:    bench_error($sformatf("unknown test %s", name));
         endcase
+    endtask
+
+    // A comma-separated list of tests runs them in turn
+    function automatic realtime test_watchdog(input string names);
+        realtime total = 0.0;
+        int start = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                total += one_watchdog(names.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+        return total;
+    endfunction
+
+    task automatic run_test(input string names);
+        int start = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                run_one(names.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
     endtask
 
     // Saturated input and output, 32 streams in turn, and the throughput

@@ -226,7 +226,7 @@ power with the specified SRAM power added (`doc/integration.rst`, section 3).
 
 Closed: the specification and interface documents, the plan review table
 (R1 to R12, S1 to S9), the reference model, the full RTL at four lanes with
-all ten macros behind wrappers, the self-checking testbench with its thirteen
+all ten macros behind wrappers, the self-checking testbench with its twelve
 runs, constraints for the `func`, `mbist` and `shift` modes, the layout flow
 from synthesis to GDS with scan insertion and eight chains, the hand-off
 views, timing in every mode and corner, static IR drop at the specified SRAM
@@ -297,7 +297,7 @@ committed.
 | `make spare-cells` | spare clusters by kind and share, their ties and open outputs, their reach, and the revision byte, on the final layout |
 | `make check-abstract` | keep-out, supply pins and signal pins of the abstract LEF |
 | `make run-times` | wall time of every tool run of the last `make signoff` against its time-out |
-| `make targets targets-fails` | all twelve checks above but the report and the pictures, and each failing on its bad input in `tests/cases/` |
+| `make targets targets-fails` | all thirteen checks above but the report and the pictures, and each failing on its bad input in `tests/cases/` |
 | `make random-start random-start-fails` | the bench from random register and memory values at three, four and five lanes for eight seeds each, a frame of one block after both resets held 12 fabric cycles, with no assertion or case check allowed to fail, and the check failing on a bad case check in `tests/cases/` |
 | `make mutant-equivalence` | proof of surviving mutant 19 against the RTL, and a caught mutant ending with a difference |
 | `signoff run signoff/lka.toml` | the whole sign-off |
