@@ -34,7 +34,7 @@ Port                 Dir   Width  Clock       Edge   Budget
 ``clk_core``         in    1                  south
 ``rst_core_n``       in    1      async       south  synchronized
 ``test_mode``        in    1      static      south
-``test_scan_en``     in    1      static      south
+``test_scan_en``     in    1      shift       south  input 3.0 ns in shift
 ``test_scan_in``     in    8      shift       south  input 3.0 ns in shift
 ``test_scan_out``    out   8      shift       south  output 3.0 ns in shift
 ===================  ====  =====  ==========  =====  ========================

@@ -107,14 +107,16 @@ completed may or may not leave out the core reset's aborted record.
 ---------
 
 Three timing modes are signed off. Their names are used by the sign-off
-limits.
+limits. In ``shift``, ``test_scan_en`` is timed at the 3.0 ns shift budget
+against both clocks, so its switch between shift and capture is checked at
+every scan flop and at ``test_scan_out``.
 
 ==========  ====================================================  ============
 Mode        Case analysis                                         Clocks
 ==========  ====================================================  ============
 ``func``    ``test_mode`` = 0, ``test_scan_en`` = 0               functional
 ``mbist``   as ``func``, and the BIST select register held at 1   functional
-``shift``   ``test_mode`` = 1, ``test_scan_en`` = 1               both 10 ns
+``shift``   ``test_mode`` = 1                                     both 10 ns
 ==========  ====================================================  ============
 
 3 Frame sequencing
@@ -587,12 +589,16 @@ first stage. The spare flops (section 12.3) are on no chain.
 12.1 Floorplan
 --------------
 
-The core is sized at 53% utilization of the synthesized cells with scan flops
-and the macros, with the keep-out excluded, as a 1.3:1 rectangle, long east
-to west. The macros cover 6,690 um2 (seven 256x64 at 16.72 x 42.0 um, the
-256x128 at 16.72 x 84.0 um, the 64x28 at 14.63 x 6.0 um and the register file
-at 8.36 x 33.6 um). At 51,000 cells of about 0.137 um2 each, the core is about
-(6,690 + 7,000) / 0.53 + 900 = 26,700 um2, or 187 x 144 um. A 30 x 30 um
+The core was planned at 53% utilization of the synthesized cells with scan
+flops and the macros, with the keep-out excluded, as a 1.3:1 rectangle, long
+east to west. With the macros of release 1.0 (6,690 um2) and 51,000 cells of
+about 0.137 um2 each, that is about (6,690 + 7,000) / 0.53 + 900 = 26,700
+um2, or 187 x 144 um, and the macro places in the table below are given for
+this planned core. The die has been frozen since at 209.250 x 161.460 um, a
+core of 207.090 x 159.300 um. The macros now cover 7,391 um2: six 256x64 at
+16.72 x 42.0 um, two 256x128 at 16.72 x 84.0 um (the window and the sums
+memories), the 64x28 at 14.63 x 6.0 um and the register file at 8.36 x
+33.6 um. A 30 x 30 um
 keep-out at the die's south-east corner, which holds the chip's process
 monitor, is closed to placement, to routing on every layer and to bumps.
 Signals use M1 to M7, and M8 and M9 carry power.
@@ -616,7 +622,7 @@ Lanes                   x 40 to 95, y 10 to 110            four west-to-east str
 Decision                x 80 to 100                        east end of the lane strips
 Output, control, BIST   north band, x 20 to 100            output pins on the north edge at x 40 to 90
 Fitter                  x 100 to 155                       history 0 to 2 at x 100, MY; sums and history 3 at x 138, R0
-Predictor               east edge                          window and trajectory macros at x 170, R0, above the keep-out
+Predictor               east edge                          window macro above the keep-out, trajectory macro at the north edge, R0
 ======================  =================================  =====================================================
 
 12.2 Power grid and bumps

@@ -80,12 +80,19 @@ stage  = "layout"
 reason = "scan flops, chains and the test enable of the inferred clock gates are added after synthesis; the RTL ties each chain's tail low"
 
 # ----------------------------------------------------------------------------
-# Supply feed points
+# Power window and supply feed points
 # ----------------------------------------------------------------------------
+
+[power]
+
+# Power and IR drop at full load: the workload run from its first to its
+# last block record, over which the bench measures the block rate. The
+# drain and the frames held at the output afterwards are left out.
+from_ns = "load_start_ns"
+to_ns   = "load_end_ns"
 
 # Five points along each bump's own M9 strap, under its 16 um pad, as
 # flow/power_sources.tcl prints them from the bump list of flow/bumps.tcl
-[power]
 sources.VDD = [
     ["M9", 23.5, 18.6],
     ["M9", 23.5, 21.8],
@@ -151,11 +158,12 @@ sources.VSS = [
 # times the highest enable rate of the kind's instances in the workload at
 # load, as scripts/macro_rates.py measures it. Rates per core cycle: FIFO
 # 0.9957 (both ports), above row 0.1089 (highest 256x64; trajectory 0.0711,
-# window 0.0491, history 0.0050 and 0), above mode 0.0337, sums 0.0075.
-# Sign-off adds these to the power that the macros' Liberty states.
+# history 0.0050 and 0), window 0.0491 (highest 256x128; sums 0.0075),
+# above mode 0.0337. Sign-off adds these to the power that the macros'
+# Liberty states.
 macro_mw.fakeram_256x64     = 0.327
 macro_mw.fakeram7_64x28     = 0.102
-macro_mw.fakeram_256x128    = 0.038
+macro_mw.fakeram_256x128    = 0.246
 macro_mw.fakeregfile_128x64 = 1.992
 
 # ----------------------------------------------------------------------------
