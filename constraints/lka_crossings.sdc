@@ -29,22 +29,35 @@ proc cells_on_clock {cells clock} {
 # Synchronizers
 # ----------------------------------------------------------------------------
 
-set core_first_stages [cells_on_clock $sync_first_stages clk_core]
-set fab_first_stages  [cells_on_clock $sync_first_stages clk_fab]
+# A crossing enters a first stage at its data pin. The scan pins belong to
+# the stage's own domain: the chain's previous flop drives its scan input,
+# and the shift mode times the scan enable at the shift budget.
+proc data_pins {cells} {
+    set found {}
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[regexp {/D$} [get_full_name $pin]]} { lappend found $pin }
+        }
+    }
+    return $found
+}
+
+set core_first_data [data_pins [cells_on_clock $sync_first_stages clk_core]]
+set fab_first_data  [data_pins [cells_on_clock $sync_first_stages clk_fab]]
 
 # Gray pointers, handshakes and BIST requests from the fabric side, into
 # first stages clocked by clk_core
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $core_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $core_first_data
 
 # Gray pointers, handshakes and BIST acknowledges from the core side, into
 # first stages clocked by clk_fab
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $fab_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $fab_first_data
 
 # A first stage may go metastable, so no hold check applies on its input
-set_false_path -hold -from [get_clocks clk_fab] -to $core_first_stages
+set_false_path -hold -from [get_clocks clk_fab] -to $core_first_data
 
 # A first stage may go metastable, so no hold check applies on its input
-set_false_path -hold -from [get_clocks clk_core] -to $fab_first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $fab_first_data
 
 # ----------------------------------------------------------------------------
 # Flop FIFO words

@@ -29,11 +29,11 @@ set_input_delay {*}$core_edge -min 0    $scan_enable
 set_input_delay {*}$fab_edge  -max 3000 -add_delay $scan_enable
 set_input_delay {*}$fab_edge  -min 0    -add_delay $scan_enable
 
-# Each flop is timed against its own chain's clock. The other clock's launch
-# would otherwise meet the crossing bound at the synchronizers' first stages,
-# which a register of that clock never drives through the scan enable.
-set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_fab]
-set_false_path -from [get_clocks clk_fab]  -through $scan_enable -to [get_clocks clk_core]
+# Each flop's hold is checked against the reference of its own clock, since
+# from the other clock's reference the enable would be held against a tree
+# of another depth. Setup stays timed from both references.
+set_false_path -hold -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab]  -through $scan_enable -to [get_clocks clk_core]
 
 # ----------------------------------------------------------------------------
 # Stream ports at the shift budget

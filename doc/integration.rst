@@ -57,8 +57,10 @@ output load, so the chip's own drivers and loads apply. Path exceptions with
 tighter. ``mbist`` differs from ``func`` only by a case value inside the
 block that steers the SRAM collars, so its port arcs equal ``func``'s and it
 has no view of its own. In ``shift`` the views add the arcs of
-``test_scan_in`` and ``test_scan_out``. No view has arcs for ``test_mode``
-or ``test_scan_en``, because each mode holds them constant.
+``test_scan_in`` and ``test_scan_out``, and setup and hold arcs of
+``test_scan_en`` against both clocks, which time its switch between shift
+and capture. No view has arcs for ``test_mode``, which each mode holds
+constant.
 
 The following were not checked: the abstract in a chip-level placement and
 routing, the Liberty views against flat timing of a chip, and plain OpenSTA
@@ -205,7 +207,8 @@ cycles.
 =====================
 
 In shift mode, ``test_mode`` and ``test_scan_en`` are high and both clocks
-run at up to 100 MHz. The eight chains run between ``test_scan_in[k]`` and
+run at up to 100 MHz. ``test_scan_en`` must reach the block within the 3.0 ns
+shift budget of either clock's edge, as ``test_scan_in`` must. The eight chains run between ``test_scan_in[k]`` and
 ``test_scan_out[k]``: chain 0 on ``clk_fab`` with 575 flops, chains 1 to 7 on
 ``clk_core`` with 2,067 or 2,068 flops. The 72 spare flops are on no
 chain (section 8). Each scan flop passes its data on
