@@ -27,7 +27,7 @@ module lka_fitter (
     output logic        fit_done,
     output logic [15:0] fit_mean_x,
 
-    // line evaluation, one request every third cycle at most
+    // line evaluation, one request every other cycle at most
     input  logic        eval_valid,
     input  logic [1:0]  eval_type,
     input  logic [15:0] eval_x,
@@ -103,7 +103,6 @@ module lka_fitter (
     localparam logic [3:0] DEST_SLOPE     = 4'd9;
     localparam logic [3:0] DEST_INTERCEPT = 4'd10;
     localparam logic [3:0] DEST_YHAT      = 4'd11;
-    localparam logic [3:0] DEST_FRAME     = 4'd12;
     localparam logic [3:0] DEST_SIZE      = 4'd13;
 
     // ------------------------------------------------------------------------
@@ -148,9 +147,6 @@ module lka_fitter (
     logic [17:0]  line_intercept [4];
     logic [5:0]   line_qp        [4];
     logic [15:0]  yhat;
-    logic [14:0]  yhat_blocks;
-    logic [1:0]   yhat_type;
-    logic         yhat_pending;
     logic [30:0]  frame_yhat;
     logic [1:0]   frame_type;
     logic         frame_pending;
@@ -419,18 +415,12 @@ module lka_fitter (
         div_divisor        = '0;
         div_bits           = '0;
 
-        // Evaluation passes: yhat, yhat x blocks, then x INVQ
+        // Evaluation passes: yhat, then yhat x blocks x INVQ
         if (frame_pending) begin
             mac_start = 1'b1;
             mac_a     = {6'b0, frame_yhat};
             mac_b     = {7'b0, inverse_qstep(line_qp[frame_type])};
             mac_dest  = DEST_SIZE;
-        end else if (yhat_pending) begin
-            mac_start = 1'b1;
-            mac_a     = {21'b0, yhat};
-            mac_b     = {5'b0, yhat_blocks};
-            mac_dest  = DEST_FRAME;
-            mac_tag   = yhat_type;
         end else if (eval_valid) begin
             mac_start = 1'b1;
             mac_a     = {{13{line_slope[eval_type][23]}}, line_slope[eval_type]};
@@ -750,33 +740,33 @@ module lka_fitter (
     end
 
     // The first pass adds intercept x 256, so yhat is bits 23:8 clamped
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            yhat_pending  <= 1'b0;
-            frame_pending <= 1'b0;
-            size_valid    <= 1'b0;
+    always_comb begin
+        if (mac_result[47]) begin
+            yhat = '0;
+        end else if (mac_result[46:24] != '0) begin
+            yhat = 16'hFFFF;
         end else begin
-            yhat_pending  <= (dest_out == DEST_YHAT);
-            frame_pending <= (dest_out == DEST_FRAME);
-            size_valid    <= (dest_out == DEST_SIZE);
+            yhat = mac_result[23:8];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (dest_out == DEST_YHAT) begin
-            yhat_type   <= tag_out;
-            yhat_blocks <= blocks_out;
-            if (mac_result[47]) begin
-                yhat <= '0;
-            end else if (mac_result[46:24] != '0) begin
-                yhat <= 16'hFFFF;
-            end else begin
-                yhat <= mac_result[23:8];
-            end
+        if (rst) begin
+            frame_pending <= 1'b0;
+            size_valid    <= 1'b0;
+        end else begin
+            frame_pending <= (dest_out == DEST_YHAT);
+            size_valid    <= (dest_out == DEST_SIZE);
         end
-        if (dest_out == DEST_FRAME) begin
+    end
+
+    // The slot's block count is multiplied in on the way to the second pass,
+    // which then starts one cycle after the first pass ends, as a pass of
+    // the next slot cannot
+    always_ff @(posedge clk) begin
+        if (dest_out == DEST_YHAT) begin
             frame_type <= tag_out;
-            frame_yhat <= mac_result[30:0];
+            frame_yhat <= yhat * blocks_out;
         end
         if (dest_out == DEST_SIZE) begin
             size <= mac_result[43:12];
@@ -955,6 +945,6 @@ module lka_fitter (
 
     // An evaluation never meets a later pass of another slot, which would
     // take the multiply-add from it
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) eval_valid |-> !(yhat_pending || frame_pending));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) eval_valid |-> !frame_pending);
 
 endmodule

@@ -89,104 +89,104 @@ module lka_predictor (
     // Signals
     // ------------------------------------------------------------------------
 
-    state_t      state;
-    logic        slot_wait;
+    state_t       state;
+    logic         slot_wait;
 
-    logic [1:0]  entry_kind;
-    logic [4:0]  entry_stream;
-    logic [15:0] entry_frame;
-    logic [1:0]  entry_type;
-    logic [5:0]  entry_qp;
-    logic [31:0] entry_value;
-    logic [14:0] entry_blocks;
-    logic        entry_aborted;
-    logic [4:0]  entry_slot;
+    logic [1:0]   entry_kind;
+    logic [4:0]   entry_stream;
+    logic [15:0]  entry_frame;
+    logic [1:0]   entry_type;
+    logic [5:0]   entry_qp;
+    logic [31:0]  entry_value;
+    logic [14:0]  entry_blocks;
+    logic         entry_aborted;
+    logic [4:0]   entry_slot;
 
-    logic [31:0] stream_valid;
-    logic [15:0] stream_newest [32];
-    logic [12:0] stream_base   [32];
-    logic        current_valid;
-    logic [15:0] current_newest;
-    logic [12:0] current_base;
-    logic [12:0] current_drain;
+    logic [31:0]  stream_valid;
+    logic [15:0]  stream_newest [32];
+    logic [12:0]  stream_base   [32];
+    logic         current_valid;
+    logic [15:0]  current_newest;
+    logic [12:0]  current_base;
+    logic [12:0]  current_drain;
 
-    logic [15:0] report_age;
-    logic        report_late;
-    logic [2:0]  slot_word;
-    logic [1:0]  slot_position;
-    logic [15:0] slot_field;
-    logic [15:0] slot_x;
-    logic [14:0] slot_blocks;
-    logic [31:0] read_data;
+    logic [15:0]  report_age;
+    logic         report_late;
+    logic [2:0]   slot_word;
+    logic [1:0]   slot_position;
+    logic [15:0]  slot_field;
+    logic [15:0]  slot_x;
+    logic [14:0]  slot_blocks;
+    logic [31:0]  read_data;
 
-    logic [4:0]  walk_newest_slot;
-    logic [12:0] walk_base;
-    logic        walk_insert;
-    logic        walk_clear;
+    logic [4:0]   walk_newest_slot;
+    logic [12:0]  walk_base;
+    logic         walk_insert;
+    logic         walk_clear;
 
-    logic        walk_active;
-    logic [4:0]  walk_start;
-    logic [1:0]  walk_end_position;
-    logic [3:0]  walk_visits;
-    logic [15:0] insert_x;
-    logic [3:0]  fetch_next;
-    logic        fetch_access;
-    logic        fetch_load;
-    logic        held_valid;
-    logic [3:0]  held_visit;
-    logic [2:0]  fetch_word;
-    logic        fetch_hazard;
-    logic        fetch_now;
-    logic        walk_done;
+    logic         walk_active;
+    logic [4:0]   walk_start;
+    logic [1:0]   walk_end_position;
+    logic [3:0]   walk_visits;
+    logic [15:0]  insert_x;
+    logic [3:0]   fetch_next;
+    logic         fetch_access;
+    logic         fetch_load;
+    logic         held_valid;
+    logic [3:0]   held_visit;
+    logic [2:0]   fetch_word;
+    logic         fetch_hazard;
+    logic         fetch_now;
+    logic         walk_done;
 
-    logic        held_first;
-    logic        held_last;
-    logic [1:0]  held_low;
-    logic [1:0]  held_high;
-    logic [2:0]  held_word;
-    logic [3:0]  range_mask;
-    logic [63:0] consume_traj;
+    logic         held_first;
+    logic         held_last;
+    logic [1:0]   held_low;
+    logic [1:0]   held_high;
+    logic [2:0]   held_word;
+    logic [3:0]   range_mask;
+    logic [63:0]  consume_traj;
     logic [127:0] consume_window;
-    logic [3:0]  consume_mask;
-    logic        consume_dirty;
-    logic        consume_retire;
-    logic        consume_now;
+    logic [3:0]   consume_mask;
+    logic         consume_dirty;
+    logic         consume_retire;
+    logic         consume_now;
 
-    logic [63:0] queue_traj [4];
-    logic [2:0]  queue_word [4];
-    logic [3:0]  queue_fill [4];
-    logic [1:0]  queue_head;
-    logic [2:0]  queue_count;
-    logic [1:0]  queue_tail;
-    logic        writeback_now;
-    logic [3:0]  offer_mask;
+    logic [63:0]  queue_traj [4];
+    logic [2:0]   queue_word [4];
+    logic [3:0]   queue_fill [4];
+    logic [1:0]   queue_head;
+    logic [2:0]   queue_count;
+    logic [1:0]   queue_tail;
+    logic         writeback_now;
+    logic [3:0]   offer_mask;
     logic [127:0] offer_window;
-    logic [1:0]  offer_entry;
-    logic [1:0]  offer_phase;
-    logic        offer_now;
-    logic [1:0]  offer_position;
-    logic        fill_pending;
-    logic        fill_found;
-    logic [1:0]  fill_entry;
-    logic [1:0]  fill_position;
+    logic [1:0]   offer_entry;
+    logic         offer_phase;
+    logic         offer_now;
+    logic [1:0]   offer_position;
+    logic         fill_pending;
+    logic         fill_found;
+    logic [1:0]   fill_entry;
+    logic [1:0]   fill_position;
 
-    logic [12:0] fullness;
-    logic [12:0] peak;
-    logic [31:0] last_size;
+    logic [12:0]  fullness;
+    logic [12:0]  peak;
+    logic [31:0]  last_size;
 
-    logic [1:0]  record_beat;
-    logic [1:0]  record_last_beat;
-    logic [31:0] record_next;
-    logic        record_start;
+    logic [1:0]   record_beat;
+    logic [1:0]   record_last_beat;
+    logic [31:0]  record_next;
+    logic         record_start;
 
-    logic        traj_ce;
-    logic        traj_we;
-    logic [7:0]  traj_addr;
-    logic [63:0] traj_wdata;
-    logic [63:0] traj_rdata;
-    logic        window_ce;
-    logic        window_we;
-    logic [7:0]  window_addr;
+    logic         traj_ce;
+    logic         traj_we;
+    logic [7:0]   traj_addr;
+    logic [63:0]  traj_wdata;
+    logic [63:0]  traj_rdata;
+    logic         window_ce;
+    logic         window_we;
+    logic [7:0]   window_addr;
     logic [127:0] window_wdata;
     logic [127:0] window_rdata;
 
@@ -500,7 +500,7 @@ module lka_predictor (
     assign queue_tail    = queue_head + queue_count[1:0];
     assign consume_now   = walk_active & held_valid & (offer_mask == '0) & ~queue_count[2];
     assign writeback_now = walk_active & (queue_count != '0) & (queue_fill[queue_head] == '0);
-    assign offer_now     = walk_active & (offer_mask != '0) & (offer_phase == 2'd0);
+    assign offer_now     = walk_active & (offer_mask != '0) & ~offer_phase;
     assign offer_position = lowest_set(offer_mask);
 
     // A word is not read while an older copy of it waits in the queue. The
@@ -561,7 +561,7 @@ module lka_predictor (
             queue_head    <= '0;
             queue_count   <= '0;
             offer_mask    <= '0;
-            offer_phase   <= '0;
+            offer_phase   <= 1'b0;
             eval_valid    <= 1'b0;
             fill_pending  <= 1'b0;
             count_retired <= 1'b0;
@@ -572,7 +572,7 @@ module lka_predictor (
             eval_valid    <= 1'b0;
             count_retired <= 1'b0;
             fill_pending  <= size_valid;
-            offer_phase   <= (walk_active && offer_phase != 2'd2) ? offer_phase + 2'd1 : 2'd0;
+            offer_phase   <= walk_active & ~offer_phase;
             fetch_access  <= fetch_now;
             fetch_load    <= fetch_access;
 
@@ -614,9 +614,8 @@ module lka_predictor (
                 count_retired <= consume_retire;
             end
 
-            // Offer one pending slot every third cycle. The fitter's three
-            // passes of a slot then fall on different phases, so a later pass
-            // never meets the first pass of another slot.
+            // Offer one pending slot every other cycle, so that the fitter's
+            // second pass of each slot never meets the first pass of another
             if (offer_now) begin
                 offer_mask[offer_position] <= 1'b0;
                 eval_valid                 <= 1'b1;
