@@ -69,6 +69,12 @@ from   = ["rst_core_n", "rst_fab_n"]
 modes  = ["func", "mbist"]
 reason = "asynchronous reset pins, each through its own lka_reset_sync"
 
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fab_n"]
+modes  = ["shift"]
+reason = "the same reset synchronizers in shift, where test_scan_en is timed and not held, so the pins' paths into the first stages' data inputs count too; test mode bypasses no reset"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

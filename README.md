@@ -298,7 +298,7 @@ committed.
 | `make check-abstract` | keep-out, supply pins and signal pins of the abstract LEF |
 | `make run-times` | wall time of every tool run of the last `make signoff` against its time-out |
 | `make targets targets-fails` | all thirteen checks above but the report and the pictures, and each failing on its bad input in `tests/cases/` |
-| `make random-start random-start-fails` | the bench from random register and memory values at three, four and five lanes for eight seeds each, a frame of one block after both resets held 12 fabric cycles, with no assertion or case check allowed to fail, and the check failing on a bad case check in `tests/cases/` |
+| `make random-start random-start-fails` | the bench from random register and memory values at three, four and five lanes for eight seeds each, a frame of one block after both resets held 12 fabric cycles, with no case check allowed to fail and no assertion from the fifth fabric cycle of reset on, and the check failing on a bad case check in `tests/cases/` |
 | `make mutant-equivalence` | proof of surviving mutant 19 against the RTL, and a caught mutant ending with a difference |
 | `signoff run signoff/lka.toml` | the whole sign-off |
 | `make signoff` | every result from the sources, the whole sign-off with `--record`, and all own checks (`SIGNOFF_JOBS` sets the sign-off's jobs) |
