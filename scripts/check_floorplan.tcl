@@ -72,21 +72,28 @@ proc clock_port {inst} {
 set die [$block getDieArea]
 set die_width  [um [$die xMax]]
 set die_height [um [$die yMax]]
-set core [$block getCoreArea]
+# The core is the die less the floorplan's margin. The rows' extent is not
+# used: where the memory column and the keep-out fill the east edge from
+# bottom to top, no row reaches it.
+set margin [ord::microns_to_dbu $core_margin]
+set core_x0 [expr {[$die xMin] + $margin}]
+set core_y0 [expr {[$die yMin] + $margin}]
+set core_x1 [expr {[$die xMax] - $margin}]
+set core_y1 [expr {[$die yMax] - $margin}]
 
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
-set core_width  [um [$core dx]]
-set core_height [um [$core dy]]
+set core_width  [um [expr {$core_x1 - $core_x0}]]
+set core_height [um [expr {$core_y1 - $core_y0}]]
 set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - $aspect_ratio) <= 0.02}] "core aspect ratio" \
     [format "%.3f (%.1f x %.1f um, target %.2f)" $aspect $core_width $core_height $aspect_ratio]
 
 set keepout [lmap value [list [expr {$die_width - $keepout_size}] 0 $die_width $keepout_size] {ord::microns_to_dbu $value}]
 lassign $keepout kx0 ky0 kx1 ky1
-set keepout_in_core [expr {max(0, [um [$core xMax]] - [um $kx0]) * max(0, [um $ky1] - [um [$core yMin]])}]
+set keepout_in_core [expr {max(0, [um $core_x1] - [um $kx0]) * max(0, [um $ky1] - [um $core_y0])}]
 
 set cell_area 0.0
 set macro_area 0.0
