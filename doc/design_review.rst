@@ -78,7 +78,7 @@ S9    A lane's gate closes with a job in its pipeline, and the  high      Each l
 =======
 
 The state of each covering test in the ``make signoff`` run at commit
-``0667f36`` (run 08, release 1.0) is given in the following table. The bench runs are
+``df9a008`` (run 14, release 1.3) is given in the following table. The bench runs are
 those of the sign-off bench check.
 
 ====  =========================================================================
@@ -96,10 +96,11 @@ R7    placed netlist proved equal to the RTL with ``test_scan_en`` at 0
 R8    bench ``resets`` passes at core periods of 0.8, 0.9, 1.0, 1.13, 1.3 and 1.37 ns
 R9    bench ``bist`` passes
 R10   bench ``workload`` passes
-R11   floorplan check, sign-off grid, lvs and drc pass; static IR drop 1.89%
-      (VDD) and 1.89% (VSS) against 2.4%, with the specified SRAM power
-R12   placed slack +38.7 ps at SS (run 02); sign-off setup slack +24.5 ps
-      (run 08)
+R11   floorplan check, sign-off grid, lvs and drc pass; static IR drop 2.07%
+      (VDD) and 2.09% (VSS) against 2.4% over the workload's full-load
+      window, with the specified SRAM power
+R12   placed slack +38.7 ps at SS (run 02); sign-off setup slack +31.4 ps
+      (run 14)
 S1    bench ``bist`` passes
 S2    bench ``resets`` passes; closed gates are not visible at the ports, so a
       long idle stands in for them
