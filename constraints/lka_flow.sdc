@@ -23,8 +23,10 @@ set_input_delay {*}[at_mean_arrival clk_core] 0 $test_pins
 set_input_delay {*}[at_mean_arrival clk_fab]  0 -add_delay $test_pins
 
 # The launch of one domain's reference into the other would be timed at the
-# 250 ps that the two functional periods leave. Both clocks run at 10 ns in
-# shift, where the shift mode times these paths.
+# 250 ps that the two functional periods leave, which no mode has: test_mode
+# is held in every mode, and test_scan_en switches only in shift, where both
+# clocks run at 10 ns and the shift mode times its setup from both clocks'
+# references.
 set_false_path -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_fab]
 set_false_path -from [get_clocks clk_fab]  -through $test_pins -to [get_clocks clk_core]
 
