@@ -78,7 +78,7 @@ S9    A lane's gate closes with a job in its pipeline, and the  high      Each l
 =======
 
 The state of each covering test in the ``make signoff`` run at commit
-``df9a008`` (run 14, release 1.3) is given in the following table. The bench runs are
+``a5d7c13`` (run 14, release 1.3) is given in the following table. The bench runs are
 those of the sign-off bench check.
 
 ====  =========================================================================

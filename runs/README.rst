@@ -28,6 +28,7 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 11   12a9a5e   DRC draws, release 1.1      n/a        n/a       n/a       n/a         n/a        0          n/a
 12   12a9a5e   DRC in forty draws, 1.1     n/a        n/a       n/a       n/a         n/a        0          n/a
 13   9be4246   release 1.2, clean clone    +0.025 w   w         0.000     +0.007 w    none       0          11,585
+14   a5d7c13   release 1.3, clean clone    +0.031 w   w         0.000     +0.006 w    none       0          11,594
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
 An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
@@ -45,13 +46,16 @@ of release 1.1) by the sign-off run's draw and 16 further seeds, with the
 scripts of its record's commit; its DRC figure is for the 324 windows that
 the forty draws of runs 10 to 12 judged.
 Run 13 is release 1.2, with spare cells and revision cells in the base
-layers. ``runs/signoff.csv`` holds the figures of run 13, written by
+layers. Run 14 is release 1.3, a new layout from synthesis with each
+frame's block count in the window memory, now a 256x128 macro, the scan
+enable timed in shift, and power and IR drop over the workload's full-load
+window. ``runs/signoff.csv`` holds the figures of run 14, written by
 ``signoff run --record`` in ``make signoff``.
 
 The layout pictures are ``lka_placed.png`` (run 02, ``make picture``, from
-the placed DEF by ``flow/picture.tcl``), ``lka_final.png`` (run 13,
+the placed DEF by ``flow/picture.tcl``), ``lka_final.png`` (run 14,
 ``make picture-final``, signal layers of the final GDS by
-``flow/picture_gds.py``) and ``lka_units.png`` (run 13, ``make
+``flow/picture_gds.py``) and ``lka_units.png`` (run 14, ``make
 picture-units``, the final placement coloured by unit with the spare
 clusters and revision cells marked, by ``scripts/picture_units.py``). They
 are reduced with ImageMagick (``convert -resize 600x -colors 64``, and

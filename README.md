@@ -14,13 +14,91 @@ lanes and ten SRAM macros.
 
 ![Routed layout of lka_top](runs/lka_final.png)
 
-The picture is the routed layout of release 1.2, run 13
-(`runs/13_release_1_2.rst`), signal layers M3 to M7 of the final GDS
+The picture is the routed layout of release 1.3, run 14
+(`runs/14_release_1_3.rst`), signal layers M3 to M7 of the final GDS
 (`make picture-final`): the ten macros show as striped blocks by their pins
 and the straps over them, the south-east keep-out is empty, and the lanes'
 dense routing fills the west and middle of the core. The placement of the
 same layout, coloured by unit with the spare clusters and revision cells
 marked, is `runs/lka_units.png` (`make picture-units`).
+
+## Release 1.3
+
+Release 1.3 is commit `a5d7c13`. Run 14 signs it off: `make signoff` from a
+clean checkout of that commit ended `SIGNOFF PASS` with nothing pending and
+every own check passing and failing on its bad input, and `signoff run
+signoff/lka.toml --release` on the same build ended `SIGNOFF PASS` too. The
+layout is new from synthesis; no ECO or metal change was made, and the flow
+has no ECO stage that this release leaves behind. It mends two faults of
+the RTL and two checks that were weaker than the requirements:
+
+- Fit and trajectory after a change of frame size. A report's bits were
+  divided by the block count of the stream's newest frame, and every
+  pending frame of a trajectory walk was sized with that count, so a stream
+  that changed size with reports outstanding fitted wrong pairs (a 4 x 4
+  frame after a 1 x 1 frame was predicted at 242,432 bits instead of
+  15,152) and kept them for 16 reports. Each window slot now holds its own
+  frame's block count, and the window memory is a 256x128 macro in place of
+  a 256x64 (commits `bb5b8e2`, `21e395a`). The model, the bench's new run
+  `resize` and the back-end unit bench test it; each failed on the old
+  design.
+- The lane's case check at power-up. A unique case on the stage-1 mode
+  register, which no reset sets, reported several matches from a random
+  power-up value before the first job. It is a plain case now, with an
+  assertion of the one-hot mode while the stage holds a job (`161da55`).
+  `make unit` runs the lane bench from random register values and `make
+  random-start` the whole bench at three, four and five lanes; both failed
+  on the old lane.
+- The scan enable. No mode timed `test_scan_en`. The shift mode now gives it
+  the 3.0 ns shift budget against both clocks, with setup at every scan
+  enable pin and at `test_scan_out` and hold against each flop's own clock;
+  the flow times the test pins into both domains, and the shift Liberty
+  views have the enable's arcs (`b7b0313`, `a00546c`, `1388f84`,
+  `a5d7c13`).
+- Power and IR drop at full load. Sign-off's power and IR analysis
+  averaged the whole workload run, drain included. They now take the
+  full-load window that the workload run prints, from 113.425 to
+  12,385.925 ns (`2e5b46d`, `f3d7c55`). On the layout of release 1.2 that
+  raised the power from 36.7 to 43.7 mW and the worst drop from 1.89% to
+  2.11%; on this layout it is 43.6 mW and 2.09%, against 2.4%.
+
+The window memory, 84 um tall, fills the east column between the keep-out
+and the trajectory memory, which now sits at the north edge, so no row
+reaches the core's east edge. The floorplan check therefore measures the
+core as the die less its margin, not as the rows' extent (`df9a008`).
+
+The figures against release 1.2 are given in the following table, each from
+its release run.
+
+| Figure | Release 1.2 (run 13) | Release 1.3 (run 14) |
+|---|---|---|
+| Setup slack, worst (`func`, SS) | +0.025 ns | +0.031 ns |
+| Hold slack, worst (`func`, FF) | +0.007 ns | +0.006 ns |
+| Static IR drop, VDD and VSS | 1.89% worst, whole run | 2.07%, 2.09%, full-load window |
+| Power at SS, workload | 36.7 mW, whole run | 43.6 mW, full-load window |
+| Quarter-load cell power against full load | 34.44% | 34.39% |
+| Idle cell power against full load | 9.10% | 9.05% |
+| Full-load cell power | 15.16 mW | 15.18 mW |
+| SLVT share | 5.01% | 4.39% |
+| Flops behind clock gates | 97.61%, 11 root gates | 97.55%, 11 root gates |
+| Synthesized cells | 59,597 | 60,354 |
+| Standard cells, final | 71,701, 984 of them spare | 72,735, 984 of them spare |
+| Throughput, full load | 16.00 cycles | 16.00 cycles |
+
+What stays open or unchecked in release 1.3:
+
+- The random power-up runs hold the design's assertions off for the first
+  4 fabric cycles of reset, because the synchronized resets are themselves
+  random at the first edges and 16 assertions fired there on state that no
+  reset had yet set. Case checks stay on from time 0. An assertion that
+  fails only in those cycles is not seen.
+- The scan enable's hold at the enable pins is judged by sign-off's pass of
+  the whole shift mode; its own paths' figures (+17.1 ps at FF) come from a
+  query that is not part of the project (run 14).
+- DRC on this layout is judged by the draw of the sign-off runs alone (72
+  of the die's 357 windows). The further draws of runs 10 to 13 were made
+  on the layouts of releases 1.1 and 1.2 and were not repeated.
+- The open items of release 1.2 below still stand, except its DRC cover.
 
 ## Release 1.2
 
@@ -193,21 +271,21 @@ What stays open or unchecked in release 1.0:
 ## Targets and results
 
 The table gives each target of the specification against the figure of run
-13, from a clean checkout of commit `9be4246` (release 1.2).
+14, from a clean checkout of commit `a5d7c13` (release 1.3).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput, full load | at most 16.0 core cycles a block | 16.00 | sign-off `bench`, run `workload` |
-| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.025 ns setup, +0.007 ns hold | sign-off `slack` |
-| SLVT share of cells | at most 25% | 5.01% | `make slvt` |
-| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 1.89% VDD, 1.89% VSS | sign-off `ir` |
-| Cell power at idle against full load | at most 15% | 9.10% | `make power-ratio` |
-| Cell power at quarter load against full load | at most 40% | 34.44% | `make power-ratio` |
-| Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.61%, one each | `make clock-gating` |
+| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.031 ns setup, +0.006 ns hold | sign-off `slack` |
+| SLVT share of cells | at most 25% | 4.39% | `make slvt` |
+| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 2.07% VDD, 2.09% VSS | sign-off `ir` |
+| Cell power at idle against full load | at most 15% | 9.05% | `make power-ratio` |
+| Cell power at quarter load against full load | at most 40% | 34.39% | `make power-ratio` |
+| Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.55%, one each | `make clock-gating` |
 | No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
 | SRAM power for IR covers the measured enable rates | every kind | every kind | `make macro-rates` |
 | BIST passes on every macro, final netlist | pass | pass, runs `bist` and `faults` | sign-off `gatesim` |
-| Synthesized cells | at most 102,000 | 59,597 | sign-off `size` |
+| Synthesized cells | at most 102,000 | 60,354 | sign-off `size` |
 | Die area of the frozen outline | at most 33,786 um2 | 33,785.5 um2 | sign-off `goals` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `mutants` |
 | Lines and branches covered | at least 90% | 99.57% and 99.03% | sign-off `coverage` |
@@ -215,30 +293,37 @@ The table gives each target of the specification against the figure of run
 | Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
 | Abstract keeps the keep-out free, supplies on M9 | pass | pass | `make check-abstract` |
 | DRC, LVS, routing, grid | clean | clean | sign-off `drc`, `lvs`, `routing`, `grid` |
-| Spare cells, share of placed standard cells | about 1.5%, at least 1% | 1.53% at placement, 1.37% of the final cells | `make spare-cells` |
-| Distance from a logic cell to a spare cluster | at most 30 um | 24.44 um | `make spare-cells` |
+| Spare cells, share of placed standard cells | about 1.5%, at least 1% | 1.52% at placement, 1.35% of the final cells | `make spare-cells` |
+| Distance from a logic cell to a spare cluster | at most 30 um | 24.47 um | `make spare-cells` |
 | Revision in `ID`, from the revision cells | 0x01 | 0x01 | `make spare-cells`, sign-off `gatesim` |
 
-Power at SS in the workload is 36.7 mW, of which 24.9 mW is macro
-power with the specified SRAM power added (`doc/integration.rst`, section 3).
+Power at SS in the full-load window of the workload is 43.6 mW, of which
+28.7 mW is macro power with the specified SRAM power added
+(`doc/integration.rst`, section 3).
 
 ## State
 
 Closed: the specification and interface documents, the plan review table
 (R1 to R12, S1 to S9), the reference model, the full RTL at four lanes with
 all ten macros behind wrappers, the self-checking testbench with its twelve
-runs, constraints for the `func`, `mbist` and `shift` modes, the layout flow
+runs (the twelfth runs the tests `resize` and `fitter` in turn) and its
+random power-up runs, constraints for the `func`, `mbist` and `shift`
+modes with the scan enable timed in shift, the layout flow
 from synthesis to GDS with scan insertion and eight chains, the hand-off
 views, timing in every mode and corner, static IR drop at the specified SRAM
 power, DRC, LVS, the floorplan check, the project's own target checks, CI
 through placement with equivalence and early sign-off, the spare clusters
-and revision cells, releases 1.0, 1.0.1, 1.1 and 1.2. The RTL of release
-1.2 is commit `3a28b19`. The floorplan holds
-the frozen die of 209.250 x 161.460 um and core of 207.090 x 159.300 um
-(since commit `072218a`; before it the die followed the cell area). The
-figures of this README come from run 13 unless a release names its own run;
-the DRC cover of forty draws comes from run 12 (seeds and scripts of commit
-`e2e6986`), on the layout of release 1.1.
+and revision cells, static IR drop and power over the workload's full-load
+window, releases 1.0, 1.0.1, 1.1, 1.2 and 1.3. The RTL of release 1.3 is
+commit `21e395a`. The floorplan holds the frozen die of 209.250 x 161.460
+um and core of 207.090 x 159.300 um (since commit `072218a`; before it the
+die followed the cell area). The figures of this README come from run 14
+(commit `a5d7c13`) unless a release names its own run; the DRC cover of
+forty draws comes from run 12 (seeds and scripts of commit `e2e6986`), on
+the layout of release 1.1.
+
+Open: nothing is pending in `signoff/pending`. The items listed as open or
+unchecked under each release stand.
 
 Weak points besides those listed under the release, none of which fails a
 check:
