@@ -189,8 +189,10 @@ the core's north edge (``e4da83d``). The east column then holds no row from
 the bottom edge to the top, so the rows' bounding box no longer spans the
 core: the floorplan check measured a core of 188.3 x 159.3 um (aspect 1.182
 against 1.30) and failed. It now takes the core as the die less its 1.08 um
-margin, 207.1 x 159.3 um (``df9a008``), and the bad floorplan still fails
-with 27 misses. The cells at placement fill 55.9% of the frozen core
+margin, 207.1 x 159.3 um (``df9a008``), and checks that the rows reach
+that core's west, south and north edges and stay within its east edge
+(rows 1.080 to 189.378 um in x on this layout). The bad floorplan fails
+with 28 misses, the row item among them. The cells at placement fill 55.9% of the frozen core
 (53.8% in release 1.2), against the ceiling of 60%.
 
 Figures against release 1.2

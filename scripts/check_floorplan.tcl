@@ -91,6 +91,15 @@ set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - $aspect_ratio) <= 0.02}] "core aspect ratio" \
     [format "%.3f (%.1f x %.1f um, target %.2f)" $aspect $core_width $core_height $aspect_ratio]
 
+# The rows span that core: they reach its west, south and north edges and
+# stay within its east edge, which the memory column may keep them from
+set rows [$block getCoreArea]
+result [expr {[$rows xMin] == $core_x0 && [$rows yMin] == $core_y0 && [$rows yMax] == $core_y1 &&
+              [$rows xMax] <= $core_x1}] "rows within the core" \
+    [format "rows %.3f to %.3f x %.3f to %.3f um, core %.3f to %.3f x %.3f to %.3f um" \
+        [um [$rows xMin]] [um [$rows xMax]] [um [$rows yMin]] [um [$rows yMax]] \
+        [um $core_x0] [um $core_x1] [um $core_y0] [um $core_y1]]
+
 set keepout [lmap value [list [expr {$die_width - $keepout_size}] 0 $die_width $keepout_size] {ord::microns_to_dbu $value}]
 lassign $keepout kx0 ky0 kx1 ky1
 set keepout_in_core [expr {max(0, [um $core_x1] - [um $kx0]) * max(0, [um $ky1] - [um $core_y0])}]
