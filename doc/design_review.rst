@@ -19,6 +19,28 @@ in the Enkoping-LKA specification before its unit was written. The last
 column names the bench run, unit test or flow run that covers the case, and
 its state is given in section 3.
 
+The change of release 1.3 that keeps each window slot's block count was
+reviewed in the same way, from the requirements, the plan and the changed
+sections of this specification alone (curve fitter, predictor, back-end
+order, memory BIST and physical plan). Its findings are C1 to C7. C2 and C3
+were faults of the text, which now states what the design already did. C4 and
+C5 hold in the plan from before the change and stay open. Cases worked
+without a fault include a size change with reports outstanding, reports 31
+and 32 frames back, frame numbers wrapping at 2^16, 1 x 1 and 240 x 135
+frames, an aborted frame (it writes no slot) and the memory map of both
+memories. Four further reports were not taken as faults, each for the reason
+given:
+
+* The product of yhat and the block count ahead of the second pass was said
+  not to fit one stage. It meets setup at SS (+0.031 ns, run 14).
+* A 32-bit first-pass sum would wrap at a slope of 2^23 - 1, an intercept of
+  2^17 - 1 and an x of 65,535. The multiply-add is 48 bits wide and clamps
+  yhat to 65,535 there.
+* The clamp of the size to 2^32 - 1 never binds, because 240 x 135 blocks
+  give at most 3,397,541,756 bits. It is kept as the formula states it.
+* Small frames with a report each take more than 16 cycles a block. Section
+  3.2 says so, and the requirement is for the full-load workload.
+
 2 Findings
 ==========
 
@@ -61,8 +83,10 @@ S3    A frame that loses a block never completes and holds a    medium    A fram
 S4    A core-only reset withdraws an offered output beat and    medium    The fabric side completes a begun record before acknowledging;   bench run ``resets`` (core reset with
       cuts a record in two                                                records are published whole; the frame still open gets an        ``m_axis_tready`` low, 0 and 2 beats
                                                                           aborted record                                                   taken)
-S5    A 16-bit window slot cannot hold cost, type and pending,  medium    Slot of 32 bits over both memories; newest frame number kept;    bench runs ``errors`` and ``fitter``
-      and a late report pairs with the wrong frame                        reports 32 or more frames back dropped and counted               (late reports, 33rd pending frame)
+S5    A 16-bit window slot cannot hold cost, type and pending,  medium    Slot of 48 bits: x and the frame's block count in the window     bench runs ``errors``, ``fitter`` and
+      and a late report pairs with the wrong frame                        memory (256x128), pending, type and fullness in the trajectory   ``resize`` (late reports, 33rd pending
+                                                                          memory (256x64); newest frame number kept; reports 32 or more    frame, size change)
+                                                                          frames back dropped and counted
 S6    A report near a frame end changes the frame's record      medium    Frame ends, reports, reads and register accesses are executed    bench run ``stalls``
       depending on stalls                                                 one at a time in stream order
 S7    Prediction's gate closes while its entry waits for final  high      Decision announces final modes and a block's end a cycle ahead   top assertion ``intra_clocked_when_busy``
@@ -72,6 +96,30 @@ S8    A frame start clears a context's cost while decision's    high      ``en_d
       gate is closed, and the new frame adds to the old cost              ``ctx_clear``                                                    bench runs ``contexts``, ``workload``
 S9    A lane's gate closes with a job in its pipeline, and the  high      Each lane's ``busy`` covers its load and all pipeline stages;    top assertion ``lanes_clocked_when_busy``;
       block's last results never reach decision                           ``lane_work_due`` opens the gate before a load                   bench runs ``quarter``, ``workload``
+C1    The predictor's window and trajectory cannot stay in two  high      None within the requirements. The window is a 256x128 and the    README targets and open items;
+      256x64: a slot needs 47 bits (x 16, block count 15,                 trajectory a 256x64, and the departure is listed as a miss       ``predictor_memories`` in
+      pending, type 2, fullness 13), and two 256x64 give 32                                                                                ``signoff/pending``
+      bits to each of the 1,024 slots
+C2    Section 9 let a BIST start run once the back-end queue    medium    A start also waits until the back end has completed its last     bench run ``bist`` (report then BIST
+      was empty, so a march could meet a report's refit still             entry with any refit and trajectory, as control does; section 9  start)
+      writing the sums memory                                             amended
+C3    Section 9 did not say whether a collar compares a march   medium    Section 9 states that a collar compares only the reads that it   bench runs ``bist`` and ``faults`` on the
+      read above its macro's depth (address 64 of the 64x28),             passed to its macro                                              RTL and both netlists
+      which would fail the macro
+C4    A skipped or aborted frame number leaves a stale pending  medium    None in release 1.3. Clearing the pending bits of the frame      none; found by reasoning on sections 3.3
+      slot: with frame 8 unreported and frame 40 aborted, a               numbers that a frame end passes over would change the function;  and 7, not run
+      report for frame 40 pairs with frame 8's x, type and                the case stays open
+      block count, and frame 8 stays in the trajectory until
+      frame 72
+C5    floor(bits / 1,024) in the base fullness drops up to      low       None in release 1.3; the case stays open                         none; found by reasoning on section 7.3,
+      1,023 bits a report, so with a drain of exactly                                                                                      not run
+      ``DRAIN`` units a frame the predicted fullness falls by
+      up to one unit a frame against a level buffer
+C6    The 256x128 adds 702 um2 of macro, 2.2% of the free       low       The outline stays frozen (the specification's die area). The     floorplan step; floorplan check (placed
+      core, to a core frozen before the change, so the                    cells, spare cells and macros start at 55.9% of the frozen       utilization from 53% to 62%)
+      floorplan starts above the planned 53%                              core, under its ceiling of 60%
+C7    The requirements give the IR power of one 256x128, and    low       Each 256x128 counts at 5 mW, scaled by the highest enable rate   ``make macro-rates``; sign-off ``ir``
+      the block now has two                                               of its kind in the workload (the window's)
 ====  ========================================================  ========  ===============================================================  ==========================================
 
 3 State
@@ -106,9 +154,18 @@ S2    bench ``resets`` passes; closed gates are not visible at the ports, so a
       long idle stands in for them
 S3    bench ``errors`` passes
 S4    bench ``resets`` passes
-S5    bench ``errors`` and ``fitter`` pass
+S5    bench ``errors``, ``fitter`` and ``resize`` pass
 S6    bench ``stalls`` passes under four output stall patterns
 S7    no assertion fires in any bench run; fails with ``events_due`` left out
 S8    no assertion fires in any bench run; fails with ``apply_open`` left out
 S9    no assertion fires in any bench run; fails with ``lanes_busy`` left out
+C1    open, listed as a miss in the README and in ``signoff/pending``
+C2    bench ``bist`` passes; section 9 amended
+C3    bench ``bist`` and ``faults`` pass on the RTL and on both netlists;
+      section 9 amended
+C4    open, not run
+C5    open, not run
+C6    floorplan at 55.9% of the frozen core; floorplan check passes at 56.7%
+      placed
+C7    ``make macro-rates`` passes; static IR drop 2.07% (VDD) and 2.09% (VSS)
 ====  =========================================================================

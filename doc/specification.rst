@@ -493,22 +493,24 @@ order.
 One March C- engine tests any set of the ten macros through a collar in each
 SRAM wrapper. The march is {up or down (w0); up (r0, w1); up (r1, w0); down
 (r0, w1); down (r1, w0); up or down (r0)}, with all-zero and all-one words.
-The engine runs over 256 addresses, and a collar passes an access to its
-macro only where the address lies below the macro's depth, so one pass serves
-every macro size. The register file's write port is on ``clk_fab``. Its
-writes are made one at a time by a fabric-side agent through a
-request-acknowledge handshake, and its reads on the core side.
+The engine runs over 256 addresses, and a collar passes an access to its macro
+only where the address lies below the macro's depth, and compares only the
+reads that it passed, so one pass serves every macro size. The register file's
+write port is on ``clk_fab``. Its writes are made one at a time by a
+fabric-side agent through a request-acknowledge handshake, and its reads on
+the core side.
 
 A BIST start names the macros to test in a 10-bit mask (interface document,
 section 5). A mask of 0 selects no macro, and the start runs as any other.
 Control applies it in stream order. If a frame is open, the start is rejected
-and ``BIST_STATUS`` shows it. Otherwise it waits until the back-end queue, the
-lanes and the decision are empty and the above-mode staging word is written
-back, then runs the march. The parser accepts no packet after a BIST start
-until the start is rejected or the march has ended. Functional traffic is held
-off while the march runs. Its end sets the fail bit of each failing macro in
-``BIST_STATUS`` and clears the fitter and predictor valid flags, since the
-march destroys the memory contents.
+and ``BIST_STATUS`` shows it. Otherwise it waits until the back-end queue is
+empty, the back end has completed its last entry with any refit and
+trajectory, the lanes and the decision are empty and the above-mode staging
+word is written back. The march then runs. The parser accepts no packet after
+a BIST start until the start is rejected or the march has ended. Functional
+traffic is held off while the march runs. Its end sets the fail bit of each
+failing macro in ``BIST_STATUS`` and clears the fitter and predictor valid
+flags, since the march destroys the memory contents.
 
 10 Clock gating
 ===============
