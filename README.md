@@ -39,7 +39,8 @@ the RTL and two checks that were weaker than the requirements:
   frame after a 1 x 1 frame was predicted at 242,432 bits instead of
   15,152) and kept them for 16 reports. Each window slot now holds its own
   frame's block count, and the window memory is a 256x128 macro in place of
-  a 256x64 (commits `bb5b8e2`, `21e395a`). The model, the bench's new run
+  a 256x64 (commits `bb5b8e2`, `21e395a`), which departs from the
+  requirements (see the open items below). The model, the bench's new run
   `resize` and the back-end unit bench test it; each failed on the old
   design.
 - The lane's case check at power-up. A unique case on the stage-1 mode
@@ -87,6 +88,20 @@ its release run.
 
 What stays open or unchecked in release 1.3:
 
+- The predictor does not meet the requirements' memories. They hold the
+  window and trajectory in two 256x64; release 1.3 holds the window in a
+  256x128 (`fakeram_256x128`, BIST mask bit 8) and the trajectory in a
+  256x64. Each of the 1,024 slots keeps its frame's 15-bit block count,
+  which leaves 48 bits a slot, and two 256x64 give 32. The ten macros are
+  six 256x64, two 256x128, the 64x28 and the register file.
+- Two cases found in the review of that change (`doc/design_review.rst`,
+  C4 and C5) stand in the plan from before it and are open, found by
+  reasoning and not run. A skipped or aborted frame number leaves its slot
+  to the frame 32 numbers older. If that frame has had no report, a report
+  for the skipped number pairs with it, and its size stays in the
+  trajectory for another 32 frames. The base fullness drops the remainder
+  of each report's bits below 1,024, so it drifts down by up to one unit a
+  frame against a buffer that the drain holds level.
 - The random power-up runs hold the design's assertions off for the first
   4 fabric cycles of reset, because the synchronized resets are themselves
   random at the first edges and 16 assertions fired there on state that no
@@ -284,6 +299,8 @@ The table gives each target of the specification against the figure of run
 | Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.55%, one each | `make clock-gating` |
 | No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
 | SRAM power for IR covers the measured enable rates | every kind | every kind | `make macro-rates` |
+| SRAM macros placed | 10 | 10 | `make check-floorplan`, sign-off `macros` |
+| Predictor window and trajectory memories | two 256x64 | one 256x64 and one 256x128: **missed** | none; `predictor_memories` in `signoff/pending` |
 | BIST passes on every macro, final netlist | pass | pass, runs `bist` and `faults` | sign-off `gatesim` |
 | Synthesized cells | at most 102,000 | 60,354 | sign-off `size` |
 | Die area of the frozen outline | at most 33,786 um2 | 33,785.5 um2 | sign-off `goals` |
@@ -303,27 +320,31 @@ Power at SS in the full-load window of the workload is 43.6 mW, of which
 
 ## State
 
-Closed: the specification and interface documents, the plan review table
-(R1 to R12, S1 to S9), the reference model, the full RTL at four lanes with
-all ten macros behind wrappers, the self-checking testbench with its twelve
-runs (the twelfth runs the tests `resize` and `fitter` in turn) and its
-random power-up runs, constraints for the `func`, `mbist` and `shift`
-modes with the scan enable timed in shift, the layout flow
-from synthesis to GDS with scan insertion and eight chains, the hand-off
-views, timing in every mode and corner, static IR drop at the specified SRAM
-power, DRC, LVS, the floorplan check, the project's own target checks, CI
-through placement with equivalence and early sign-off, the spare clusters
-and revision cells, static IR drop and power over the workload's full-load
-window, releases 1.0, 1.0.1, 1.1, 1.2 and 1.3. The RTL of release 1.3 is
-commit `21e395a`. The floorplan holds the frozen die of 209.250 x 161.460
-um and core of 207.090 x 159.300 um (since commit `072218a`; before it the
-die followed the cell area). The figures of this README come from run 14
-(commit `a5d7c13`) unless a release names its own run; the DRC cover of
-forty draws comes from run 12 (seeds and scripts of commit `e2e6986`), on
-the layout of release 1.1.
+Closed: the specification and interface documents, the plan review table (R1
+to R12, S1 to S9) and the review of the per-slot block count (C1 to C7), the
+reference model, the full RTL at four lanes with all ten macros behind
+wrappers, the self-checking testbench with its twelve runs (the twelfth runs
+the tests `resize` and `fitter` in turn) and its random power-up runs,
+constraints for the `func`, `mbist` and `shift` modes with the scan enable
+timed in shift, the layout flow from synthesis to GDS with scan insertion
+and eight chains, the hand-off views, timing in every mode and corner,
+static IR drop at the specified SRAM power, DRC, LVS, the floorplan check,
+the project's own target checks, CI through placement with equivalence and
+early sign-off, the spare clusters and revision cells, static IR drop and
+power over the workload's full-load window, releases 1.0, 1.0.1, 1.1, 1.2
+and 1.3. The RTL of release 1.3 is commit `21e395a`. The floorplan holds the
+frozen die of 209.250 x 161.460 um and core of 207.090 x 159.300 um (since
+commit `072218a`; before it the die followed the cell area). The figures of
+this README come from run 14 (commit `a5d7c13`) unless a release names its
+own run; the DRC cover of forty draws comes from run 12 (seeds and scripts
+of commit `e2e6986`), on the layout of release 1.1.
 
-Open: nothing is pending in `signoff/pending`. The items listed as open or
-unchecked under each release stand.
+Open: the predictor's memories miss the requirements, one 256x64 and one
+256x128 where two 256x64 are given (release 1.3 above, and
+`predictor_memories` in `signoff/pending`). No sign-off check judges the
+memories' kinds, so this miss does not change a verdict. Two cases of the
+review of that change, C4 and C5, are open too (release 1.3 above). The
+items listed as open or unchecked under each release stand.
 
 Weak points besides those listed under the release, none of which fails a
 check:
