@@ -300,7 +300,7 @@ The table gives each target of the specification against the figure of run
 | No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
 | SRAM power for IR covers the measured enable rates | every kind | every kind | `make macro-rates` |
 | SRAM macros placed | 10 | 10 | `make check-floorplan`, sign-off `macros` |
-| Predictor window and trajectory memories | two 256x64 | one 256x64 and one 256x128: **missed** | none; `predictor_memories` in `signoff/pending` |
+| Predictor window and trajectory memories | two 256x64 | one 256x64 and one 256x128, **missed**, because each slot keeps its frame's block count | none; `predictor_memories` in `signoff/pending` |
 | BIST passes on every macro, final netlist | pass | pass, runs `bist` and `faults` | sign-off `gatesim` |
 | Synthesized cells | at most 102,000 | 60,354 | sign-off `size` |
 | Die area of the frozen outline | at most 33,786 um2 | 33,785.5 um2 | sign-off `goals` |
