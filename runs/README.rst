@@ -29,6 +29,7 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 12   12a9a5e   DRC in forty draws, 1.1     n/a        n/a       n/a       n/a         n/a        0          n/a
 13   9be4246   release 1.2, clean clone    +0.025 w   w         0.000     +0.007 w    none       0          11,585
 14   a5d7c13   release 1.3, clean clone    +0.031 w   w         0.000     +0.006 w    none       0          11,594
+15   4457346   release bars, run 14 build  +0.031 w   w         0.000     +0.006 w    none       0          11,594
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
 An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
@@ -49,7 +50,9 @@ Run 13 is release 1.2, with spare cells and revision cells in the base
 layers. Run 14 is release 1.3, a new layout from synthesis with each
 frame's block count in the window memory, now a 256x128 macro, the scan
 enable timed in shift, and power and IR drop over the workload's full-load
-window. ``runs/signoff.csv`` holds the figures of run 14, written by
+window. Run 15 ran the release bars again on run 14's build, with the
+predictor's memories listed as a miss in ``signoff/pending``.
+``runs/signoff.csv`` holds the figures of run 14, written by
 ``signoff run --record`` in ``make signoff``.
 
 The layout pictures are ``lka_placed.png`` (run 02, ``make picture``, from

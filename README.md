@@ -342,9 +342,11 @@ of commit `e2e6986`), on the layout of release 1.1.
 Open: the predictor's memories miss the requirements, one 256x64 and one
 256x128 where two 256x64 are given (release 1.3 above, and
 `predictor_memories` in `signoff/pending`). No sign-off check judges the
-memories' kinds, so this miss does not change a verdict. Two cases of the
-review of that change, C4 and C5, are open too (release 1.3 above). The
-items listed as open or unchecked under each release stand.
+memories' kinds, so this miss does not change a verdict: with the row
+listed, the release bars on run 14's build still end `SIGNOFF PASS` (run 15,
+commit `4457346`, `runs/15_predictor_memories.rst`). Two cases of the review
+of that change, C4 and C5, are open too (release 1.3 above). The items
+listed as open or unchecked under each release stand.
 
 Weak points besides those listed under the release, none of which fails a
 check:
