@@ -321,32 +321,33 @@ Power at SS in the full-load window of the workload is 43.6 mW, of which
 ## State
 
 Closed: the specification and interface documents, the plan review table (R1
-to R12, S1 to S9) and the review of the per-slot block count (C1 to C7), the
-reference model, the full RTL at four lanes with all ten macros behind
-wrappers, the self-checking testbench with its twelve runs (the twelfth runs
-the tests `resize` and `fitter` in turn) and its random power-up runs,
-constraints for the `func`, `mbist` and `shift` modes with the scan enable
-timed in shift, the layout flow from synthesis to GDS with scan insertion
-and eight chains, the hand-off views, timing in every mode and corner,
-static IR drop at the specified SRAM power, DRC, LVS, the floorplan check,
-the project's own target checks, CI through placement with equivalence and
-early sign-off, the spare clusters and revision cells, static IR drop and
-power over the workload's full-load window, releases 1.0, 1.0.1, 1.1, 1.2
-and 1.3. The RTL of release 1.3 is commit `21e395a`. The floorplan holds the
-frozen die of 209.250 x 161.460 um and core of 207.090 x 159.300 um (since
-commit `072218a`; before it the die followed the cell area). The figures of
-this README come from run 14 (commit `a5d7c13`) unless a release names its
-own run; the DRC cover of forty draws comes from run 12 (seeds and scripts
-of commit `e2e6986`), on the layout of release 1.1.
+to R12, S1 to S9) and the review of the per-slot block count (C1 to C7, of
+which C1, C4 and C5 stay open), the reference model, the full RTL at four
+lanes with all ten macros behind wrappers, the self-checking testbench with
+its twelve runs (the twelfth runs the tests `resize` and `fitter` in turn)
+and its random power-up runs, constraints for the `func`, `mbist` and
+`shift` modes with the scan enable timed in shift, the layout flow from
+synthesis to GDS with scan insertion and eight chains, the hand-off views,
+timing in every mode and corner, static IR drop at the specified SRAM power,
+DRC, LVS, the floorplan check, the project's own target checks, CI through
+placement with equivalence and early sign-off, the spare clusters and
+revision cells, static IR drop and power over the workload's full-load
+window, releases 1.0, 1.0.1, 1.1, 1.2 and 1.3. The RTL of release 1.3 is
+commit `21e395a`. The floorplan holds the frozen die of 209.250 x 161.460 um
+and core of 207.090 x 159.300 um (since commit `072218a`; before it the die
+followed the cell area). The figures of this README come from run 14 (commit
+`a5d7c13`) unless a release names its own run; the DRC cover of forty draws
+comes from run 12 (seeds and scripts of commit `e2e6986`), on the layout of
+release 1.1.
 
-Open: the predictor's memories miss the requirements, one 256x64 and one
-256x128 where two 256x64 are given (release 1.3 above, and
-`predictor_memories` in `signoff/pending`). No sign-off check judges the
-memories' kinds, so this miss does not change a verdict: with the row
-listed, the release bars on run 14's build still end `SIGNOFF PASS` (run 15,
-commit `4457346`, `runs/15_predictor_memories.rst`). Two cases of the review
-of that change, C4 and C5, are open too (release 1.3 above). The items
-listed as open or unchecked under each release stand.
+Open: the predictor's memories miss the requirements, and the review cases
+C4 and C5 have no mend or test; both are described among the open items of
+release 1.3 above, and the miss stands in `signoff/pending` as
+`predictor_memories`. No sign-off check judges the memories' kinds, so the
+miss does not change a verdict: with the row listed, the release bars on run
+14's build still end `SIGNOFF PASS` (run 15, commit `4457346`,
+`runs/15_predictor_memories.rst`). The other items listed as open or
+unchecked under each release stand.
 
 Weak points besides those listed under the release, none of which fails a
 check:
