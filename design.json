@@ -75,7 +75,7 @@
       "+test=stalls +seed=2",
       "+test=sizes +full_frame",
       "+test=contexts",
-      "+test=resize,fitter"
+      "+test=resize,fitter,gaps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -980,6 +980,27 @@ package lka_model_pkg;
             end
         endfunction
 
+        // Frame of slot k of stream s: the newest frame number that is k
+        // modulo 32 and not past the stream's newest frame
+        function int slot_frame(input int s, input int k);
+            return (stream_newest[s] - ((stream_newest[s] - k) & 31)) & 16'hFFFF;
+        endfunction
+
+        // Before the newest frame number of a valid stream becomes f, each
+        // pending slot other than f mod 32 whose frame is then 32 or more
+        // frames back, as aborted or skipped frame numbers leave them, is no
+        // longer pending and its frame is retired. The slot keeps its type,
+        // fullness and x.
+        function void retire_stale(input int s, input int f);
+            for (int k = 0; k < 32; k++) begin
+                if (k != f % 32 && slot_pending[s][k] &&
+                    ((f - slot_frame(s, k)) & 16'hFFFF) >= 32) begin
+                    slot_pending[s][k] = 0;
+                    count(REG_RETIRED);
+                end
+            end
+        endfunction
+
         function void frame_end();
             lka_expect record;
             int s;
@@ -1002,6 +1023,8 @@ package lka_model_pkg;
                 end
                 stream_base[s] = 0;
                 stream_valid[s] = 1;
+            end else begin
+                retire_stale(s, frame_number);
             end
             x = frame_cost / blocks;
             if (x > 65535) x = 65535;

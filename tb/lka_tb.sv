@@ -558,6 +558,7 @@ module lka_tb;
             "row":    return $test$plusargs("full_frame") ? 1500000.0 : 400000.0;
             "resets": return 400000.0;
             "errors": return 400000.0;
+            "gaps":   return 60000.0;
             default:  return 200000.0;
         endcase
     endfunction
@@ -578,6 +579,7 @@ module lka_tb;
             "contexts": test_contexts();
             "fitter":   test_fitter();
             "single":   test_single();
+            "gaps":     test_gaps();
             default:    bench_error($sformatf("unknown test %s", name));
         endcase
     endtask
@@ -1587,6 +1589,201 @@ module lka_tb;
             bench_error($sformatf("only %0d frames after a wrap", model.wrap_frames));
         end
         foreach (model.wrap_blind[i]) bench_error(model.wrap_blind[i]);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frame numbers that are aborted, skipped or moved back
+    // ------------------------------------------------------------------------
+
+    // Both domains reset together at rest, held for the documented 16
+    // cycles of the slower clock, with the output ready throughout
+    task automatic rest_reset();
+        realtime hold;
+
+        wait_quiet();
+        hold = 16.0 * ((core_period > FAB_PERIOD) ? core_period : FAB_PERIOD);
+        $display("%t reset of both domains for %0.2f ns", $realtime, hold);
+        valid_percent = 100;
+        ready_percent = 100;
+        ready_period = 0;
+        ready_hold = 0;
+        rst_core_n = 1'b0;
+        rst_fab_n = 1'b0;
+        core_assert_time = $realtime;
+        fab_assert_time = $realtime;
+        in_core_reset = 1;
+        in_fab_reset = 1;
+        #(hold);
+        model.fabric_reset();
+        model.core_reset();
+        core_cut = $realtime;
+        rst_core_n = 1'b1;
+        rst_fab_n = 1'b1;
+        in_core_reset = 0;
+        in_fab_reset = 0;
+        fab_cycles(4);
+    endtask
+
+    // Data of the first captured read record whose first beat is word0
+    function automatic bit captured_read(input logic [31:0] word0, output logic [31:0] data);
+        foreach (captured[i]) begin
+            if (captured[i][129:128] == 2'(REC_READ) && captured[i][127:96] == word0) begin
+                data = captured[i][95:64];
+                return 1;
+            end
+        end
+        data = '0;
+        return 0;
+    endfunction
+
+    // The bits of mask in the data of the read record with first beat word0
+    function automatic void check_read(input string what, input logic [31:0] word0,
+                                       input logic [31:0] expected,
+                                       input logic [31:0] mask = 32'hFFFF_FFFF);
+        logic [31:0] data;
+
+        if (!captured_read(word0, data)) begin
+            bench_error($sformatf("%s: no read record %08h", what, word0));
+        end else if ((data & mask) !== (expected & mask)) begin
+            bench_error($sformatf("%s: read %0d (%08h), expected %0d (%08h) in bits %08h",
+                                  what, data, data, expected, expected, mask));
+        end
+    endfunction
+
+    function automatic logic [31:0] register_word(input int address);
+        return {4'h2, 20'h0, address[7:0]};
+    endfunction
+
+    function automatic logic [31:0] window_word(input int stream, input int slot);
+        return {4'h5, 15'h0, stream[4:0], slot[7:0]};
+    endfunction
+
+    // Stream 6 with a drain that holds every fullness at 0. Frames 0 to 39
+    // are 1x1 and never reported, so frame ends 32 to 39 retire frames 0 to
+    // 7. Frame 8 is of type 1 (x = 604) and the others of type 0 (x = 332).
+    // Frame 40 is aborted, and frame 41 passes over it: frame 8, still
+    // pending in slot 8, is then 33 frames back, no longer pending and
+    // retired, and frame 41 retires frame 9 from slot 9. The report for
+    // frame 40 finds slot 8 not pending and is dropped, so key (6, 1) stays
+    // on the default line and frame 42 is predicted at 604 x INVQ[26] >> 12
+    // = 47 bits. Paired with slot 8, the report would have given 4,999.
+    task automatic gaps_aborted();
+        captured.delete();
+        capture_on = 1;
+        stimulus.put_write(REG_DRAIN + 6, 8000);
+        for (int f = 0; f < 40; f++) begin
+            stimulus.put_start(6, f, (f == 8) ? 1 : 0, 30, 1, 1);
+            stimulus.put_flat((f == 8) ? 200 : 90);
+        end
+        stimulus.put_start(6, 40, 0, 30, 2, 1);
+        stimulus.put_flat(90);
+        stimulus.put_start(6, 41, 0, 30, 1, 1);
+        stimulus.put_flat(90);
+        stimulus.put_report(6, 40, 4, 5000);
+        stimulus.put_read(REG_LATE_REPORTS);
+        stimulus.put_read(REG_RETIRED);
+        stimulus.put_start(6, 42, 1, 30, 1, 1);
+        stimulus.put_flat(200);
+        wait_quiet();
+        capture_on = 0;
+
+        check_frame_word(6, 8, 1, 604);
+        check_frame_word(6, 41, 1, 332);
+        check_read("aborted number: LATE_REPORTS", register_word(REG_LATE_REPORTS), 1);
+        check_read("aborted number: RETIRED", register_word(REG_RETIRED), 10);
+        check_frame_word(6, 42, 1, 604);
+        check_frame_word(6, 42, 2, 47);
+    endtask
+
+    // Stream 7 at DEFAULT_QP 0 and DEFAULT_SLOPE 8.0. Every frame but frame
+    // 8 is reported with 0 bits, so key (7, 0) predicts 0 bits, while frame
+    // 8 of type 1 stays pending on the default line, 604 x 8 x 6,554 >> 12 =
+    // 7,731 bits or 7 units, which frame 39 still shows. Frame 40 never
+    // starts, and frame 41 leaves frame 8 33 frames back: it is retired and
+    // left out of the trajectory, so frame 41 has fullness and peak 0, not
+    // 7.
+    task automatic gaps_skipped();
+        captured.delete();
+        capture_on = 1;
+        stimulus.put_write(REG_DEFAULT_QP, 0);
+        stimulus.put_write(REG_DEFAULT_SLOPE, 32'h0000_0800);
+        for (int f = 0; f < 40; f++) begin
+            stimulus.put_start(7, f, (f == 8) ? 1 : 0, 30, 1, 1);
+            stimulus.put_flat((f == 8) ? 200 : 90);
+            if (f != 8) stimulus.put_report(7, f, 4, 0);
+        end
+        stimulus.put_start(7, 41, 0, 30, 1, 1);
+        stimulus.put_flat(90);
+        stimulus.put_window(7, 8);
+        stimulus.put_read(REG_RETIRED);
+        wait_quiet();
+        capture_on = 0;
+
+        check_frame_word(7, 39, 3, {3'b0, 13'd7, 3'b0, 13'd7});
+        check_frame_word(7, 41, 3, 0);
+        check_read("skipped number: slot 8 pending", window_word(7, 8), 0, 32'h8000_0000);
+        check_read("skipped number: RETIRED", register_word(REG_RETIRED), 1);
+    endtask
+
+    // Stream 5 at DEFAULT_QP 0 and DEFAULT_SLOPE 8.0, frames 0 to 40, of
+    // which frames 5, 12, 20, 25 and 33 are of type 2 with x = 604 (7 units
+    // each on the default line) and never reported. The others are of type
+    // 0 and reported with 0 bits. Frame 37 retires frame 5. Then frame 20
+    // again: frames 21 to 40 lie ahead of it, so frames 25 and 33 are
+    // retired and frame 20 is overwritten. Of the type 2 frames only frame
+    // 12 still counts, fullness 7, where frames 25 and 33 would add 14.
+    // Reports for frames 33 and 44 (slot 12) are ahead and dropped, and the
+    // one for frame 12 fits key (5, 2) at slope 868, so frame 21 of type 2
+    // gives 2,047 bits and 1 unit over a base of 2.
+    task automatic gaps_moved_back();
+        int slots [5] = '{1, 12, 20, 21, 25};
+
+        stimulus.put_write(REG_DEFAULT_QP, 0);
+        stimulus.put_write(REG_DEFAULT_SLOPE, 32'h0000_0800);
+        for (int f = 0; f <= 40; f++) begin
+            if (f == 5 || f == 12 || f == 20 || f == 25 || f == 33) begin
+                stimulus.put_start(5, f, 2, 30, 1, 1);
+                stimulus.put_flat(200);
+            end else begin
+                stimulus.put_start(5, f, 0, 30, 1, 1);
+                stimulus.put_flat(90);
+                stimulus.put_report(5, f, 4, 0);
+            end
+        end
+        wait_quiet();
+
+        captured.delete();
+        capture_on = 1;
+        stimulus.put_start(5, 20, 0, 30, 1, 1);
+        stimulus.put_flat(90);
+        stimulus.put_report(5, 33, 4, 5000);
+        stimulus.put_report(5, 44, 4, 5000);
+        stimulus.put_report(5, 12, 4, 2048);
+        stimulus.put_start(5, 21, 2, 30, 1, 1);
+        stimulus.put_flat(200);
+        foreach (slots[i]) stimulus.put_window(5, slots[i]);
+        stimulus.put_read(REG_RETIRED);
+        stimulus.put_read(REG_LATE_REPORTS);
+        wait_quiet();
+        capture_on = 0;
+
+        check_frame_word(5, 20, 3, {3'b0, 13'd7, 3'b0, 13'd7});
+        check_frame_word(5, 21, 2, 2047);
+        check_frame_word(5, 21, 3, {3'b0, 13'd3, 3'b0, 13'd3});
+        check_read("moved back: slot 1 pending", window_word(5, 1), 0, 32'h8000_0000);
+        check_read("moved back: slot 25 pending", window_word(5, 25), 0, 32'h8000_0000);
+        check_read("moved back: RETIRED", register_word(REG_RETIRED), 4);
+        check_read("moved back: LATE_REPORTS", register_word(REG_LATE_REPORTS), 2);
+    endtask
+
+    // Each case on its own reset, every record also checked against the model
+    task automatic test_gaps();
+        rest_reset();
+        gaps_aborted();
+        rest_reset();
+        gaps_skipped();
+        rest_reset();
+        gaps_moved_back();
     endtask
 
     // ------------------------------------------------------------------------

@@ -51,6 +51,14 @@ module lka_model_test;
         model.frame_end();
     endtask
 
+    // Pending bits of the 32 slots of a stream, slot k in bit k
+    function automatic logic [31:0] pending_of(input int stream);
+        logic [31:0] bits;
+
+        for (int k = 0; k < 32; k++) bits[k] = model.slot_pending[stream][k];
+        return bits;
+    endfunction
+
     function automatic lka_packet flat_block(input int value);
         int pixels [8][8];
 
@@ -376,6 +384,109 @@ module lka_model_test;
         // a 3x2 frame at x = 1500: 996 x 6 = 5,976, 5 units, peak at slot 2
         costed_frame(9, 4, 2, 30, 3, 2, 9000);
         check_record("frame after report", REC_FRAME, 32'h4900_0004, 9000, 5976, 32'h001F_001C);
+
+        // --------------------------------------------------------------------
+        // Frame numbers that skip, abort and move back
+        // --------------------------------------------------------------------
+
+        // Stream 2 at DEFAULT_QP 4 (INVQ 4096): a 1x1 frame of cost 2,048
+        // adds 2 units while pending. Frames 0 to 39 retire frames 0 to 7 and
+        // leave slot k holding frame 32 + k for k < 8, else frame k.
+        model = new();
+        model.packet(lka_single(lka_cmd_write(REG_DEFAULT_QP, 4), 2'd1));
+        for (int f = 0; f < 40; f++) costed_frame(2, f, 0, 30, 1, 1, 2048);
+        check("full window retired", model.counter[REG_RETIRED], 8);
+        check("full window pending", pending_of(2), 32'hFFFF_FFFF);
+        model.frame_q.delete();
+
+        // Forward skip: frame 44 passes over 40 to 43, whose slots 8 to 11
+        // hold frames 8 to 11, now 33 to 36 frames back. Frame 12 is
+        // overwritten. 28 pending frames give 56 units, not 64.
+        costed_frame(2, 44, 0, 30, 1, 1, 2048);
+        check("skip retired", model.counter[REG_RETIRED], 13);
+        check("skip pending", pending_of(2), 32'hFFFF_F0FF);
+        check_record("skip frame 44", REC_FRAME, 32'h0200_002C, 2048, 2048, 32'h0038_0038);
+        check("skip keeps x", model.slot_x[2][8], 2048);
+
+        // A report for a passed-over number finds its slot no longer pending
+        model.packet(lka_single(lka_report(2, 41, 4, 4096), 2'd2));
+        check("skip report late", model.counter[REG_LATE_REPORTS], 1);
+        check("skip report fits nothing", model.key_valid[8], 0);
+
+        // Forward skip of exactly 32 on stream 3, frames 0 to 9 with 3 and
+        // 5 reported: frame 41 overwrites frame 9 in slot 9, and the other
+        // seven pending frames are 32 to 41 frames back.
+        model = new();
+        for (int f = 0; f < 10; f++) begin
+            costed_frame(3, f, 1, 30, 1, 1, 500 + f);
+            if (f == 3 || f == 5) model.packet(lka_single(lka_report(3, f, 30, 900), 2'd2));
+        end
+        check("before skip 32 pending", pending_of(3), 32'h0000_03D7);
+        costed_frame(3, 41, 2, 30, 1, 1, 700);
+        check("skip 32 retired", model.counter[REG_RETIRED], 8);
+        check("skip 32 pending", pending_of(3), 32'h0000_0200);
+        check("skip 32 keeps type", model.slot_type[3][0], 1);
+        check("skip 32 keeps x", model.slot_x[3][7], 507);
+
+        // Forward skip of 49, from 41 to 90: slot 9 is 49 frames back
+        costed_frame(3, 90, 2, 30, 1, 1, 700);
+        check("skip 49 retired", model.counter[REG_RETIRED], 9);
+        check("skip 49 pending", pending_of(3), 32'h0400_0000);
+
+        // Move back on stream 4: frames 0 to 40 retire frames 0 to 8. Frame
+        // 20 after 40 leaves frames 21 to 40 (slots 21 to 31 and 0 to 8)
+        // ahead of the newest, overwrites frame 20 and keeps 9 to 19.
+        model = new();
+        for (int f = 0; f <= 40; f++) costed_frame(4, f, 0, 30, 1, 1, 300);
+        check("before move back retired", model.counter[REG_RETIRED], 9);
+        costed_frame(4, 20, 0, 30, 1, 1, 300);
+        check("move back retired", model.counter[REG_RETIRED], 30);
+        check("move back pending", pending_of(4), 32'h001F_FE00);
+
+        // Frames 30 and 44 now lie ahead of the newest, and slot 12 of
+        // frame 44 holds frame 12, still pending. Frame 9 is 11 back.
+        model.packet(lka_single(lka_report(4, 30, 30, 900), 2'd2));
+        model.packet(lka_single(lka_report(4, 44, 30, 900), 2'd2));
+        check("reports ahead after move back", model.counter[REG_LATE_REPORTS], 2);
+        model.packet(lka_single(lka_report(4, 9, 30, 900), 2'd2));
+        check("report behind after move back", model.counter[REG_LATE_REPORTS], 2);
+        check("report behind clears slot 9", pending_of(4), 32'h001F_FC00);
+
+        // Back by 56 across the wrap, from 20 to 65,500 (slot 28): the 11
+        // pending frames 10 to 20 are all 32 or more frames back
+        costed_frame(4, 65500, 0, 30, 1, 1, 300);
+        check("move back 56 retired", model.counter[REG_RETIRED], 41);
+        check("move back 56 pending", pending_of(4), 32'h1000_0000);
+
+        // Aborted number on stream 5, as at the ports: frames 0 to 39 with
+        // frame 8 of type 1 and x 604, then frame 40 aborted and frame 41
+        // complete. Frame 8 is 33 frames back, so the report for frame 40
+        // is late, and frame 42 of type 1 takes the default line,
+        // 604 x 324 >> 12 = 47 bits.
+        model = new();
+        model.packet(lka_single(lka_cmd_write(REG_DRAIN + 5, 8000), 2'd1));
+        for (int f = 0; f < 40; f++) costed_frame(5, f, f == 8, 30, 1, 1, (f == 8) ? 604 : 332);
+        model.packet(lka_single(lka_cmd_frame(5, 40, 0, 30, 2, 1), 2'd1));
+        model.packet(flat_block(90));
+        costed_frame(5, 41, 0, 30, 1, 1, 332);
+        check("abort aborted", model.counter[REG_ABORTED_FRAMES], 1);
+        check("abort retired", model.counter[REG_RETIRED], 10);
+        check("abort pending", pending_of(5), 32'hFFFF_FEFF);
+        model.packet(lka_single(lka_report(5, 40, 4, 5000), 2'd2));
+        check("abort report late", model.counter[REG_LATE_REPORTS], 1);
+        model.packet(lka_single(lka_cmd_window(5, 8), 2'd1));
+        check_record("abort slot 8", REC_READ, 32'h5000_0508, {1'b0, 2'd1, 13'd0, 16'd604});
+        model.frame_q.delete();
+        model.block_q.delete();
+        costed_frame(5, 42, 1, 30, 1, 1, 604);
+        check_record("abort frame 42", REC_FRAME, 32'h2500_002A, 604, 47, 0);
+
+        // The first frame end after a core reset clears the slots left
+        // pending, and retires none of them. Frame 1000 takes slot 8.
+        model.core_reset();
+        costed_frame(5, 1000, 0, 30, 1, 1, 332);
+        check("first frame end retired", model.counter[REG_RETIRED], 0);
+        check("first frame end pending", pending_of(5), 32'h0000_0100);
 
         if (failed == 0) begin
             $display("%0d passed, %0d failed", passed, failed);
