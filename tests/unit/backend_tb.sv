@@ -54,7 +54,7 @@ module backend_tb;
     logic [4:0]   ev_slot;
     logic         be_idle;
     logic [415:0] drain;
-    logic         count_retired;
+    logic [2:0]   count_retired;
     logic         count_late;
     logic         prec_valid;
     logic         prec_ready;
@@ -255,7 +255,11 @@ module backend_tb;
     int     expected_late;
     int     seen_retired;
     int     seen_late;
+    int     retired_cycles [8];
+    int     retired_mark;
+    int     late_mark;
     int     errors;
+    int     cycle;
     int     records_checked;
     int     walk_pending;
     int     fitted_lines;
@@ -404,6 +408,22 @@ module backend_tb;
         expected_beats.push_back(beat);
     endfunction
 
+    // Slot j holds frame newest - ((newest - j) mod 32). Every other pending
+    // slot whose frame is 32 or more behind the new frame is retired, which
+    // covers skipped and aborted numbers, jumps and moves back.
+    function automatic void retire_stale(int s, int frame);
+        int held;
+        for (int j = 0; j < 32; j++) begin
+            if (j != frame % 32 && slot_pending[s][j]) begin
+                held = (stream_newest[s] - ((stream_newest[s] - j) & 31)) & 16'hFFFF;
+                if (((frame - held) & 16'hFFFF) >= 32) begin
+                    slot_pending[s][j] = 1'b0;
+                    expected_retired++;
+                end
+            end
+        end
+    endfunction
+
     function automatic void model_entry(entry_t e);
         int     s;
         int     k;
@@ -435,6 +455,8 @@ module backend_tb;
                     end
                     stream_base[s]  = 0;
                     stream_valid[s] = 1'b1;
+                end else begin
+                    retire_stale(s, e.frame);
                 end
                 stream_newest[s] = e.frame;
                 k = e.frame % 32;
@@ -511,22 +533,28 @@ module backend_tb;
                 records_checked++;
             end
         end
-        if (!rst && count_retired === 1'b1) begin
-            seen_retired++;
+        if (!rst && !$isunknown(count_retired)) begin
+            seen_retired += int'(count_retired);
+            retired_cycles[count_retired]++;
+            if (count_retired > 3'd4) begin
+                errors++;
+                $display("ERROR cycle %0d: count_retired %0d, above four", cycle, count_retired);
+            end
         end
         if (!rst && count_late === 1'b1) begin
             seen_late++;
         end
-        if (!rst && (count_retired === 1'bx || count_late === 1'bx || prec_valid === 1'bx || be_idle === 1'bx)) begin
+        if (!rst && $isunknown({count_retired, count_late, prec_valid, be_idle})) begin
             errors++;
-            $display("ERROR unknown control output");
+            if (errors < 20) begin
+                $display("ERROR cycle %0d: unknown control output", cycle);
+            end
         end
     end
 
     // Fitter update time
     int update_start;
     int update_cycles_max;
-    int cycle;
 
     always @(negedge clk) begin
         cycle <= cycle + 1;
@@ -551,7 +579,18 @@ module backend_tb;
 
 
     task automatic send(entry_t e);
+        int want_retired;
+        int want_late;
+        int seen_retired_before;
+        int seen_late_before;
+
+        want_retired = expected_retired;
+        want_late    = expected_late;
         model_entry(e);
+        want_retired        = expected_retired - want_retired;
+        want_late           = expected_late - want_late;
+        seen_retired_before = seen_retired;
+        seen_late_before    = seen_late;
         repeat ($urandom_range(0, 2)) @(negedge clk);
 
         // Offer the entry once the root gate is open for the coming edge
@@ -593,6 +632,18 @@ module backend_tb;
         cycles_count[e.kind] += 1;
         if (e.kind == KIND_FRAME_END && !e.aborted && !random_ready) begin
             frame_end_cycles_by_pending[walk_pending] = last_cycles;
+        end
+
+        // Counts of this entry, taken a cycle after be_idle so that the
+        // monitor has seen the last of them
+        @(negedge clk);
+        if (seen_retired - seen_retired_before != want_retired || seen_late - seen_late_before != want_late) begin
+            errors++;
+            if (errors < 20) begin
+                $display("ERROR cycle %0d: entry of kind %0d, stream %0d, frame %0d, slot %0d: retired %0d want %0d, late %0d want %0d",
+                         cycle, e.kind, e.stream, e.frame, e.slot, seen_retired - seen_retired_before, want_retired,
+                         seen_late - seen_late_before, want_late);
+            end
         end
     endtask
 
@@ -704,6 +755,126 @@ module backend_tb;
     // ------------------------------------------------------------------------
     // Directed cases
     // ------------------------------------------------------------------------
+
+    function automatic void mark_counts();
+        retired_mark = expected_retired;
+        late_mark    = expected_late;
+    endfunction
+
+    // The reference's counts since the mark against those worked out by hand
+    function automatic void hand_counts(string label, int retired, int late);
+        if (expected_retired - retired_mark != retired || expected_late - late_mark != late) begin
+            errors++;
+            $display("ERROR %s: reference retired %0d late %0d, by hand %0d and %0d", label,
+                     expected_retired - retired_mark, expected_late - late_mark, retired, late);
+        end
+    endfunction
+
+    task automatic frame_ends(int s, int first, int last);
+        for (int f = first; f <= last; f++) begin
+            send(frame_end(s, f, f % 4, longint'(300 + 7 * (f % 64)) * 16, 16));
+        end
+    endtask
+
+    task automatic aborted_frame_end(int s, int frame);
+        entry_t e;
+        e         = frame_end(s, frame, 1, 64'd4321, 16);
+        e.aborted = 1'b1;
+        send(e);
+    endtask
+
+    task automatic stale_slots();
+        // Skipped frame numbers behind a full window
+        mark_counts();
+        frame_ends(16, 200, 231);
+        send(report(16, 205, 24, 64'd60000));
+        send(frame_end(16, 233, 0, 64'd500 * 16, 16));
+        send(report(16, 232, 24, 64'd60000));
+        send(report(16, 200, 24, 64'd60000));
+        send(report(16, 202, 24, 64'd60000));
+        send(window_read(16, 8));
+        send(frame_end(16, 238, 2, 64'd700 * 16, 16));
+        send(report(16, 236, 24, 64'd60000));
+        send(report(16, 206, 24, 64'd60000));
+        send(report(16, 207, 24, 64'd60000));
+        for (int k = 8; k <= 15; k++) begin
+            send(window_read(16, k));
+        end
+        hand_counts("skipped frame numbers", 5, 4);
+        check("skipped frame numbers");
+
+        // Forward jumps of 32 or more, one across the wrap of the frame number
+        mark_counts();
+        frame_ends(17, 0, 31);
+        send(frame_end(17, 63, 3, 64'd900 * 16, 16));
+        for (int k = 0; k < 32; k++) begin
+            send(window_read(17, k));
+        end
+        frame_ends(17, 64, 80);
+        send(frame_end(17, 1000, 1, 64'd650 * 16, 16));
+        frame_ends(17, 65530, 65535);
+        frame_ends(17, 0, 2);
+        send(report(17, 65534, 30, 64'd80000));
+        send(frame_end(17, 34, 2, 64'd420 * 16, 16));
+        for (int k = 0; k < 32; k++) begin
+            send(window_read(17, k));
+        end
+        hand_counts("forward jumps", 59, 0);
+        check("forward jumps");
+
+        // Frame number moving back by 20, by 1 and by 32
+        mark_counts();
+        frame_ends(18, 0, 40);
+        send(report(18, 12, 26, 64'd70000));
+        send(report(18, 15, 26, 64'd70000));
+        send(report(18, 30, 26, 64'd70000));
+        send(report(18, 35, 26, 64'd70000));
+        send(frame_end(18, 20, 1, 64'd800 * 16, 16));
+        send(report(18, 35, 26, 64'd70000));
+        send(report(18, 15, 26, 64'd70000));
+        send(report(18, 17, 26, 64'd70000));
+        send(report(18, 5, 26, 64'd70000));
+        send(report(18, 10, 26, 64'd70000));
+        send(report(18, 20, 26, 64'd70000));
+        send(window_read(18, 5));
+        send(window_read(18, 25));
+        frame_ends(18, 21, 22);
+        send(report(18, 21, 26, 64'd70000));
+        send(frame_end(18, 21, 3, 64'd350 * 16, 16));
+        send(frame_end(18, 65525, 0, 64'd610 * 16, 16));
+        send(report(18, 9, 26, 64'd70000));
+        for (int k = 0; k < 32; k++) begin
+            send(window_read(18, k));
+        end
+        hand_counts("frame number moving back", 37, 4);
+        check("frame number moving back");
+
+        // Reports for aborted frame numbers
+        mark_counts();
+        frame_ends(19, 100, 131);
+        aborted_frame_end(19, 132);
+        send(report(19, 132, 33, 64'd50000));
+        send(frame_end(19, 133, 0, 64'd1000 * 16, 16));
+        send(report(19, 132, 33, 64'd50000));
+        aborted_frame_end(19, 134);
+        send(frame_end(19, 134, 1, 64'd1100 * 16, 16));
+        send(report(19, 134, 33, 64'd50000));
+        aborted_frame_end(19, 135);
+        aborted_frame_end(19, 136);
+        send(report(19, 135, 33, 64'd50000));
+        send(frame_end(19, 137, 2, 64'd1200 * 16, 16));
+        send(report(19, 136, 33, 64'd50000));
+        send(report(19, 106, 33, 64'd50000));
+        send(report(19, 105, 33, 64'd50000));
+        send(window_read(19, 4));
+        send(window_read(19, 7));
+        aborted_frame_end(20, 5);
+        send(report(20, 5, 33, 64'd50000));
+        send(frame_end(20, 6, 0, 64'd1000 * 16, 16));
+        send(report(20, 5, 33, 64'd50000));
+        hand_counts("aborted frame numbers", 6, 7);
+        check("aborted frame numbers");
+    endtask
 
     task automatic directed();
         int frame;
@@ -850,6 +1021,8 @@ module backend_tb;
         send(window_read(12, 430 % 32));
         check("core reset during entries");
 
+        stale_slots();
+
         // Valid flags cleared, streams and keys start again
         clear_valid();
         send(window_read(0, 4));
@@ -870,6 +1043,7 @@ module backend_tb;
         int     s;
         int     choice;
         int     index;
+        int     step;
         int     blocks;
         longint cost;
         entry_t e;
@@ -884,7 +1058,16 @@ module backend_tb;
                 if (!e.aborted) begin
                     done_frames[s].push_back(next_frame[s]);
                 end
-                next_frame[s] += ($urandom_range(0, 7) == 0) ? $urandom_range(2, 5) : 1;
+                step = $urandom_range(0, 63);
+                if (step == 0) begin
+                    next_frame[s] += $urandom_range(32, 200);
+                end else if (step == 1) begin
+                    next_frame[s] -= $urandom_range(1, 40);
+                end else if (step < 10) begin
+                    next_frame[s] += $urandom_range(2, 5);
+                end else begin
+                    next_frame[s] += 1;
+                end
                 send(e);
             end else if (choice < 85) begin
                 if (done_frames[s].size() != 0 && $urandom_range(0, 9) != 0) begin
@@ -953,6 +1136,9 @@ module backend_tb;
             drain_register[s] = 13'd0;
             next_frame[s]     = 16 * s;
         end
+        for (int k = 0; k < 8; k++) begin
+            retired_cycles[k] = 0;
+        end
         for (int k = 0; k < 3; k++) begin
             cycles_max[k]   = 0;
             cycles_sum[k]   = 0;
@@ -976,6 +1162,8 @@ module backend_tb;
         random_traffic(2500);
         check("random traffic, stalled records");
 
+        $display("cycles with count_retired 1, 2, 3 and 4: %0d %0d %0d %0d",
+                 retired_cycles[1], retired_cycles[2], retired_cycles[3], retired_cycles[4]);
         $display("lines fitted %0d (negative slope %0d, slope limited %0d, intercept limited %0d), fallback %0d",
                  fitted_lines, negative_slopes, slope_limits, intercept_limits, fallback_lines);
         $display("fitter update, most cycles: %0d", update_cycles_max);

@@ -84,7 +84,7 @@ module control_tb;
     logic         ev_aborted;
     logic [4:0]   ev_slot;
     logic         be_idle;
-    logic         count_retired;
+    logic [2:0]   count_retired;
     logic         count_late;
     logic [23:0]  default_slope;
     logic [17:0]  default_intercept;
@@ -320,10 +320,19 @@ module control_tb;
         end
     endfunction
 
-    function automatic void count(input int which);
-        if (m_counter[which] != 16'hFFFF) begin
-            m_counter[which] = m_counter[which] + 16'd1;
+    function automatic void count(input int which, input int amount);
+        if (int'(m_counter[which]) + amount > 65535) begin
+            m_counter[which] = 16'hFFFF;
+        end else begin
+            m_counter[which] = m_counter[which] + 16'(amount);
         end
+    endfunction
+
+    // The back-end stand-in retires (n + 1) / 2 frames at the frame end of an
+    // odd frame number n. That is far more than the predictor's 32 at most,
+    // so that RETIRED reaches its limit in a short run.
+    function automatic int retired_at(input logic [15:0] frame);
+        return frame[0] ? (int'(frame) + 1) / 2 : 0;
     endfunction
 
     function automatic item_t new_item(input item_kind_t kind);
@@ -351,9 +360,9 @@ module control_tb;
         items_modelled++;
 
         if (aborted) begin
-            count(M_ABORTED);
-        end else if (m_frame[0]) begin
-            count(M_RETIRED);
+            count(M_ABORTED, 1);
+        end else begin
+            count(M_RETIRED, retired_at(m_frame));
         end
 
         m_open = 1'b0;
@@ -447,7 +456,7 @@ module control_tb;
                 end else begin
                     m_block_index++;
                     expected_pops.push_back(block);
-                    count(M_ORPHAN);
+                    count(M_ORPHAN, 1);
                 end
             end
 
@@ -465,10 +474,10 @@ module control_tb;
                     items_modelled++;
 
                     if (packet.data[0]) begin
-                        count(M_LATE);
+                        count(M_LATE, 1);
                     end
                 end else if (packet.cmd_kind != 2'd1) begin
-                    count(M_DROPPED);
+                    count(M_DROPPED, 1);
                 end else if (code == 4'h1) begin
                     model_write(packet.data[55:48], packet.data[31:0]);
                 end else if (code == 4'h2) begin
@@ -480,7 +489,7 @@ module control_tb;
                 end else if (code == 4'h3) begin
                     if ((packet.data[23:16] == 8'd0) || (packet.data[23:16] > 8'd240) ||
                         (packet.data[15:8] == 8'd0) || (packet.data[15:8] > 8'd135)) begin
-                        count(M_DROPPED);
+                        count(M_DROPPED, 1);
                     end else begin
                         if (m_open) begin
                             model_frame_end(1'b1);
@@ -518,7 +527,7 @@ module control_tb;
                     expected_items.push_back(item);
                     items_modelled++;
                 end else begin
-                    count(M_DROPPED);
+                    count(M_DROPPED, 1);
                 end
             end
         endcase
@@ -833,9 +842,14 @@ module control_tb;
     int   busy_high   = 30;
     logic backend_busy;
     logic busy_lag;
-    logic retired_due;
+    int   retired_left = 0;
+    int   retire_phase = 0;
     logic late_due;
     int   valid_clears_seen = 0;
+
+    // Frames retired in each busy cycle, repeating from the handshake, so a
+    // frame end of four retires them all in its first cycle
+    localparam int RETIRE_PATTERN [8] = '{4, 4, 4, 0, 3, 1, 0, 2};
 
     // be_idle lags the handshake by a cycle, as a registered flag would
     assign ev_ready = !backend_busy && !busy_lag;
@@ -875,16 +889,18 @@ module control_tb;
     endfunction
 
     always @(posedge clk_backend) begin
+        int step;
+
         if (rst_core) begin
             backend_busy  <= 1'b0;
             busy_lag      <= 1'b0;
-            count_retired <= 1'b0;
+            count_retired <= 3'd0;
             count_late    <= 1'b0;
-            retired_due   <= 1'b0;
+            retired_left  <= 0;
             late_due      <= 1'b0;
         end else begin
             busy_lag      <= backend_busy;
-            count_retired <= 1'b0;
+            count_retired <= 3'd0;
             count_late    <= 1'b0;
 
             if (valid_clear) begin
@@ -907,16 +923,21 @@ module control_tb;
 
                 backend_busy <= 1'b1;
                 busy_left    <= draw(busy_low, busy_high);
-                retired_due  <= (ev_kind == 2'd0) && !ev_aborted && ev_frame[0];
+                retired_left <= ((ev_kind == 2'd0) && !ev_aborted) ? retired_at(ev_frame) : 0;
+                retire_phase <= 0;
                 late_due     <= (ev_kind == 2'd1) && ev_value[0];
             end else if (backend_busy) begin
-                if (busy_left <= 1) begin
-                    backend_busy  <= 1'b0;
-                    count_retired <= retired_due;
-                    count_late    <= late_due;
-                    retired_due   <= 1'b0;
-                    late_due      <= 1'b0;
-                end else begin
+                step          = (RETIRE_PATTERN[retire_phase] < retired_left) ? RETIRE_PATTERN[retire_phase] : retired_left;
+                count_retired <= 3'(step);
+                retired_left  <= retired_left - step;
+                retire_phase  <= (retire_phase + 1) % 8;
+
+                // Busy until the last retired frame is given
+                if ((busy_left <= 1) && (retired_left == step)) begin
+                    backend_busy <= 1'b0;
+                    count_late   <= late_due;
+                    late_due     <= 1'b0;
+                end else if (busy_left > 1) begin
                     busy_left <= busy_left - 1;
                 end
             end
@@ -1013,6 +1034,36 @@ module control_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Retired counts driven
+    // ------------------------------------------------------------------------
+
+    int retired_cycles [8];
+    int retired_run     = 0;
+    int retired_run_max = 0;
+
+    initial begin
+        for (int i = 0; i < 8; i++) begin
+            retired_cycles[i] = 0;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (!rst_core) begin
+            retired_cycles[count_retired] <= retired_cycles[count_retired] + 1;
+
+            if (count_retired != 3'd0) begin
+                retired_run <= retired_run + 1;
+
+                if (retired_run + 1 > retired_run_max) begin
+                    retired_run_max <= retired_run + 1;
+                end
+            end else begin
+                retired_run <= 0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Enable checks
     // ------------------------------------------------------------------------
 
@@ -1064,7 +1115,7 @@ module control_tb;
                 errors++;
             end
 
-            if ((ev_valid || valid_clear || count_retired || count_late) && !en_backend) begin
+            if ((ev_valid || valid_clear || (count_retired != 3'd0) || count_late) && !en_backend) begin
                 $display("ERROR: cycle %0d: back-end work with its gate closed", cycle);
                 errors++;
             end
@@ -1235,6 +1286,57 @@ module control_tb;
         add_config({4'hF, 60'd5});
         add_read(8'h03);
         run("registers");
+
+        // RETIRED takes up to four frames a cycle. The frame ends of frames 7,
+        // 31 and 71 retire 4, 16 and 36 frames, and the counts near the top
+        // land on 65,535 exactly and then stay there.
+        add_write(8'h05, 32'd0);
+        add_frame_start(10, 7, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        add_frame_start(10, 31, 1, 20, 1, 1);
+        add_blocks(1);
+        add_frame_start(10, 71, 2, 20, 1, 1);
+        add_blocks(1);
+        add_frame_start(10, 72, 3, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        add_write(8'h05, 32'hFFFF_FFFF);
+        add_read(8'h05);
+        add_frame_start(10, 65535, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        add_frame_start(10, 65525, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        add_frame_start(10, 7, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        add_frame_start(10, 1, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        run("retired counter up to its limit");
+
+        // A step of four from 65,532 overflows 16 bits, and a write clears
+        // the stopped counter
+        add_write(8'h05, 32'd0);
+        add_frame_start(11, 65535, 0, 20, 1, 1);
+        add_blocks(1);
+        add_frame_start(11, 65527, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        add_frame_start(11, 7, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        add_frame_start(11, 5, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        add_write(8'h05, 32'd0);
+        add_read(8'h05);
+        add_frame_start(11, 5, 0, 20, 1, 1);
+        add_blocks(1);
+        add_read(8'h05);
+        run("retired counter overflow and clear");
 
         // Orphans, frames, invalid and aborting frame starts, context waits
         busy_low  = 2;
@@ -1423,6 +1525,15 @@ module control_tb;
         add_frame_start(0, 0, 0, 0, 1, 1);
         add_blocks(1);
         run("core reset");
+
+        $display("cycles with count_retired 1, 2, 3 and 4: %0d %0d %0d %0d, longest run %0d",
+                 retired_cycles[1], retired_cycles[2], retired_cycles[3], retired_cycles[4], retired_run_max);
+
+        if ((retired_cycles[1] == 0) || (retired_cycles[2] == 0) || (retired_cycles[3] == 0) ||
+            (retired_cycles[4] == 0) || (retired_run_max < 3)) begin
+            $display("ERROR: count_retired was not driven with every value from 1 to 4 and in runs");
+            errors++;
+        end
 
         if (errors == 0) begin
             $display("UNIT PASS");
