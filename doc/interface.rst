@@ -220,23 +220,24 @@ next frame, or a read record and block records, may leave in either order.
 Where requests meet on one resource, the outcome is given in the following
 table.
 
-============================================  ===========================================================
-Case                                          Outcome
-============================================  ===========================================================
-Register write during a frame                 takes effect in stream order, at its back-end turn
-Report for a key whose refit is running       executed after the refit, in stream order
-Two reports for one frame                     the second is dropped, the slot is no longer pending
-Frame start behind queued blocks              blocks ahead of it keep the previous frame's context
-Frame start while a frame is open             the open frame is closed as aborted
-Frame start with both contexts busy           waits for the older frame end to execute
-BIST start while a frame is open              rejected, ``BIST_STATUS`` bit 14
-BIST start with work in flight                waits for the queue, lanes and decision to drain
-Packets behind a BIST start                   held by the parser until the march ends or is rejected
-Above-row read beside its write               column c + 1 is read before block c's bottom row is written
-Report for a frame 32 or more frames back     dropped and counted in ``LATE_REPORTS``
-Frame end on a still pending slot             slot overwritten, old frame counted in ``RETIRED``
-Window read during a refit                    executed after it, in stream order
-============================================  ===========================================================
+=======================================================  ===============================================================
+Case                                                     Outcome
+=======================================================  ===============================================================
+Register write during a frame                            takes effect in stream order, at its back-end turn
+Report for a key whose refit is running                  executed after the refit, in stream order
+Two reports for one frame                                the second is dropped, the slot is no longer pending
+Frame start behind queued blocks                         blocks ahead of it keep the previous frame's context
+Frame start while a frame is open                        the open frame is closed as aborted
+Frame start with both contexts busy                      waits for the older frame end to execute
+BIST start while a frame is open                         rejected, ``BIST_STATUS`` bit 14
+BIST start with work in flight                           waits for the queue, lanes and decision to drain
+Packets behind a BIST start                              held by the parser until the march ends or is rejected
+Above-row read beside its write                          column c + 1 is read before block c's bottom row is written
+Report for a frame 32 or more frames back                dropped and counted in ``LATE_REPORTS``
+Frame end on a still pending slot                        slot overwritten, old frame counted in ``RETIRED``
+Frame end 32 or more frames past a pending slot's frame  the slot is no longer pending, its frame counted in ``RETIRED``
+Window read during a refit                               executed after it, in stream order
+=======================================================  ===============================================================
 
 7 Resets at the ports
 =====================

@@ -442,8 +442,11 @@ then reads as zero.
 
 A completed frame ``f`` of stream ``s`` computes its x, sets the stream's
 newest frame number, and writes slot ``f`` mod 32 with x, its block count,
-its type and the pending bit. A slot that was still pending is overwritten,
-and that frame is counted in ``RETIRED``. The trajectory is then recomputed
+its type and the pending bit. Each other pending slot whose frame is then 32
+or more frames back (section 7.3), as aborted or skipped frame numbers leave
+them, is no longer pending, and its frame is counted in ``RETIRED``. A slot
+that was still pending is overwritten, and that frame is counted in
+``RETIRED``. The trajectory is then recomputed
 (section 7.4), and the frame record gives the frame cost, the frame's
 predicted size, its fullness and the peak fullness of the window.
 
@@ -874,6 +877,6 @@ and ``prec_last``, and control gives register read records the same way
 (``crec_*``). The output unit keeps a record whole once its first beat is
 taken. Control drives the register values ``DEFAULT_SLOPE``,
 ``DEFAULT_INTERCEPT``, ``DEFAULT_QP``, ``DENOM_MIN`` and ``DRAIN[0..31]`` to the
-back end, and the back end pulses ``count_retired`` and ``count_late`` for the
-counters. ``valid_clear`` clears the fitter and predictor valid flags at the
+back end, and the back end gives ``count_retired`` (the number of frames retired
+in the cycle, 0 to 4) and pulses ``count_late`` for the counters. ``valid_clear`` clears the fitter and predictor valid flags at the
 end of a march.

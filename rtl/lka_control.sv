@@ -63,7 +63,7 @@ module lka_control #(
     output logic         ev_aborted,
     output logic [4:0]   ev_slot,
     input  logic         be_idle,
-    input  logic         count_retired,
+    input  logic [2:0]   count_retired,
     input  logic         count_late,
 
     // register values
@@ -293,7 +293,7 @@ module lka_control #(
 
     logic [12:0] drain_q [32];
     logic [15:0] counter [COUNTERS];
-    logic [COUNTERS-1:0] counter_event;
+    logic [2:0]  counter_step [COUNTERS];
     logic [14:0] bist_status;
 
     bist_state_t bist_state;
@@ -757,21 +757,26 @@ module lka_control #(
         assign drain[13*s +: 13] = drain_q[s];
     end
 
-    // Counters stop at 65,535, and any write clears them
-    assign counter_event[COUNT_DROPPED] = exec & (head.kind == ENTRY_DROPPED);
-    assign counter_event[COUNT_ORPHAN]  = exec & (head.kind == ENTRY_ORPHAN);
-    assign counter_event[COUNT_RETIRED] = count_retired;
-    assign counter_event[COUNT_LATE]    = count_late;
-    assign counter_event[COUNT_ABORTED] = exec_frame_end & head_aborted;
+    // Counters stop at 65,535, and any write clears them. RETIRED can take
+    // up to four frames in one cycle, when a frame end passes stale slots.
+    assign counter_step[COUNT_DROPPED] = {2'b0, exec & (head.kind == ENTRY_DROPPED)};
+    assign counter_step[COUNT_ORPHAN]  = {2'b0, exec & (head.kind == ENTRY_ORPHAN)};
+    assign counter_step[COUNT_RETIRED] = count_retired;
+    assign counter_step[COUNT_LATE]    = {2'b0, count_late};
+    assign counter_step[COUNT_ABORTED] = {2'b0, exec_frame_end & head_aborted};
 
     for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
+        logic [16:0] counter_sum;
+
+        assign counter_sum = {1'b0, counter[i]} + 17'(counter_step[i]);
+
         always_ff @(posedge clk_core) begin
             if (rst_core) begin
                 counter[i] <= 16'd0;
             end else if (write_now && (head.payload.sel == ADDR_COUNTERS + 8'(i))) begin
                 counter[i] <= 16'd0;
-            end else if (counter_event[i] && (counter[i] != 16'hFFFF)) begin
-                counter[i] <= counter[i] + 16'd1;
+            end else if (counter_step[i] != '0) begin
+                counter[i] <= counter_sum[16] ? 16'hFFFF : counter_sum[15:0];
             end
         end
     end

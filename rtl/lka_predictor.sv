@@ -24,7 +24,7 @@ module lka_predictor (
 
     // registers and counters
     input  logic [415:0] drain,
-    output logic         count_retired,
+    output logic [2:0]   count_retired,
     output logic         count_late,
 
     // frame and read records
@@ -123,6 +123,9 @@ module lka_predictor (
     logic [12:0]  walk_base;
     logic         walk_insert;
     logic         walk_clear;
+    logic [15:0]  newest_step;
+    logic [4:0]   stale_first;
+    logic [4:0]   stale_last;
 
     logic         walk_active;
     logic [4:0]   walk_start;
@@ -145,11 +148,14 @@ module lka_predictor (
     logic [1:0]   held_high;
     logic [2:0]   held_word;
     logic [3:0]   range_mask;
+    logic [3:0]   stale_mask;
+    logic [3:0]   consume_stale;
     logic [63:0]  consume_traj;
     logic [127:0] consume_window;
     logic [3:0]   consume_mask;
     logic         consume_dirty;
     logic         consume_retire;
+    logic [2:0]   consume_retired;
     logic         consume_now;
 
     logic [63:0]  queue_traj [4];
@@ -378,6 +384,12 @@ module lka_predictor (
         end
     end
 
+    // Stale slots of a frame end, as ages behind the new frame. Moving
+    // forward by 1 to 31 leaves the numbers passed over, moving back by 1 to
+    // 32 leaves those above the new frame, and any other step leaves every
+    // slot but the new frame's.
+    assign newest_step = entry_frame - current_newest;
+
     // Walk set-up and report values
     always_ff @(posedge clk) begin
         case (state)
@@ -387,6 +399,19 @@ module lka_predictor (
                 walk_insert      <= 1'b1;
                 walk_clear       <= ~current_valid;
                 read_data        <= '0;
+                if (!current_valid || newest_step == '0) begin
+                    stale_first <= 5'd31;
+                    stale_last  <= 5'd0;
+                end else if (newest_step[15:5] == '0) begin
+                    stale_first <= 5'd1;
+                    stale_last  <= newest_step[4:0] - 5'd1;
+                end else if (newest_step[15:5] == '1) begin
+                    stale_first <= newest_step[4:0];
+                    stale_last  <= 5'd31;
+                end else begin
+                    stale_first <= 5'd1;
+                    stale_last  <= 5'd31;
+                end
             end
             ST_SLOT: begin
                 walk_newest_slot <= current_newest[4:0];
@@ -394,6 +419,8 @@ module lka_predictor (
                 walk_insert      <= 1'b0;
                 walk_clear       <= 1'b0;
                 read_data        <= {slot_field, slot_x};
+                stale_first      <= 5'd31;
+                stale_last       <= 5'd0;
             end
             ST_FIT_LOAD: begin
                 insert_x <= fit_mean_x;
@@ -468,7 +495,10 @@ module lka_predictor (
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
+            logic [4:0] age;
+            age           = walk_newest_slot - {held_word, 2'(p)};
             range_mask[p] = (2'(p) >= held_low) && (2'(p) <= held_high);
+            stale_mask[p] = range_mask[p] && (age != '0) && (age >= stale_first) && (age <= stale_last);
         end
 
         consume_traj   = traj_rdata;
@@ -479,6 +509,12 @@ module lka_predictor (
         if (walk_clear) begin
             consume_traj   = '0;
             consume_window = '0;
+        end
+
+        // Stale slots are retired before the trajectory, which skips them
+        for (int p = 0; p < 4; p++) begin
+            consume_stale[p]      = consume_traj[16*p+15] & stale_mask[p];
+            consume_traj[16*p+15] = consume_traj[16*p+15] & ~stale_mask[p];
         end
 
         // Slot of the new frame, selected by a constant index in each pass
@@ -494,7 +530,12 @@ module lka_predictor (
         for (int p = 0; p < 4; p++) begin
             consume_mask[p] = consume_traj[16*p+15] & range_mask[p];
         end
-        consume_dirty = walk_clear | (held_last & walk_insert) | (consume_mask != '0);
+        consume_dirty = walk_clear | (held_last & walk_insert) | (consume_mask != '0) | (consume_stale != '0);
+
+        consume_retired = 3'(consume_retire);
+        for (int p = 0; p < 4; p++) begin
+            consume_retired = consume_retired + 3'(consume_stale[p]);
+        end
     end
 
     assign queue_tail    = queue_head + queue_count[1:0];
@@ -564,13 +605,13 @@ module lka_predictor (
             offer_phase   <= 1'b0;
             eval_valid    <= 1'b0;
             fill_pending  <= 1'b0;
-            count_retired <= 1'b0;
+            count_retired <= '0;
             for (int i = 0; i < 4; i++) begin
                 queue_fill[i] <= '0;
             end
         end else begin
             eval_valid    <= 1'b0;
-            count_retired <= 1'b0;
+            count_retired <= '0;
             fill_pending  <= size_valid;
             offer_phase   <= walk_active & ~offer_phase;
             fetch_access  <= fetch_now;
@@ -610,8 +651,8 @@ module lka_predictor (
                 offer_window           <= consume_window;
                 offer_entry            <= queue_tail;
             end
-            if (consume_now && held_last && walk_insert) begin
-                count_retired <= consume_retire;
+            if (consume_now) begin
+                count_retired <= consume_retired;
             end
 
             // Offer one pending slot every other cycle, so that the fitter's

@@ -224,7 +224,7 @@ module lka_top #(
     logic         ev_aborted;
     logic [4:0]   ev_slot;
     logic         be_idle;
-    logic         count_retired;
+    logic [2:0]   count_retired;
     logic         count_late;
     logic [23:0]  default_slope;
     logic [17:0]  default_intercept;
