@@ -24,7 +24,8 @@ reviewed in the same way, from the requirements, the plan and the changed
 sections of this specification alone (curve fitter, predictor, back-end
 order, memory BIST and physical plan). Its findings are C1 to C7. C2 and C3
 were faults of the text, which now states what the design already did. C4 and
-C5 hold in the plan from before the change and stay open. Cases worked
+C5 hold in the plan from before the change. C4 is mended in release 1.4, and
+C5 stays open. Cases worked
 without a fault include a size change with reports outstanding, reports 31
 and 32 frames back, frame numbers wrapping at 2^16, 1 x 1 and 240 x 135
 frames, an aborted frame (it writes no slot) and the memory map of both
@@ -106,10 +107,10 @@ C2    Section 9 let a BIST start run once the back-end queue    medium    A star
 C3    Section 9 did not say whether a collar compares a march   medium    Section 9 states that a collar compares only the reads that it   bench runs ``bist`` and ``faults`` on the
       read above its macro's depth (address 64 of the 64x28),             passed to its macro                                              RTL and both netlists
       which would fail the macro
-C4    A skipped or aborted frame number leaves a stale pending  medium    None in release 1.3. Clearing the pending bits of the frame      none; found by reasoning on sections 3.3
-      slot: with frame 8 unreported and frame 40 aborted, a               numbers that a frame end passes over would change the function;  and 7, not run
-      report for frame 40 pairs with frame 8's x, type and                the case stays open
-      block count, and frame 8 stays in the trajectory until
+C4    A skipped or aborted frame number leaves a stale pending  medium    A completed frame end clears the pending bit of each other slot   bench run ``gaps`` (aborted, skipped and
+      slot: with frame 8 unreported and frame 40 aborted, a               whose frame is then 32 or more frames back, and counts the       moved-back frame numbers); back-end unit
+      report for frame 40 pairs with frame 8's x, type and                frame in ``RETIRED`` (section 7.2); the slot keeps its type,     bench; model tests
+      block count, and frame 8 stays in the trajectory until              fullness and x
       frame 72
 C5    floor(bits / 1,024) in the base fullness drops up to      low       None in release 1.3; the case stays open                         none; found by reasoning on section 7.3,
       1,023 bits a report, so with a drain of exactly                                                                                      not run
