@@ -442,13 +442,13 @@ then reads as zero.
 
 A completed frame ``f`` of stream ``s`` computes its x, sets the stream's
 newest frame number, and writes slot ``f`` mod 32 with x, its block count,
-its type and the pending bit. Each other pending slot whose frame is then 32
-or more frames back (section 7.3), as aborted or skipped frame numbers leave
-them, is no longer pending, and its frame is counted in ``RETIRED``. A slot
-that was still pending is overwritten, and that frame is counted in
-``RETIRED``. The trajectory is then recomputed
-(section 7.4), and the frame record gives the frame cost, the frame's
-predicted size, its fullness and the peak fullness of the window.
+its type and the pending bit. If that slot was still pending, it is
+overwritten, and its frame is counted in ``RETIRED``. Each other pending
+slot whose frame is then 32 or more frames back (section 7.3), as aborted or
+skipped frame numbers leave them, is no longer pending, and its frame is
+counted in ``RETIRED``. The trajectory is then recomputed (section 7.4), and
+the frame record gives the frame cost, the frame's predicted size, its
+fullness and the peak fullness of the window.
 
 7.3 Report
 ----------
