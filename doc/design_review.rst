@@ -33,7 +33,7 @@ memories. Four further reports were not taken as faults, each for the reason
 given:
 
 * The product of yhat and the block count ahead of the second pass was said
-  not to fit one stage. It meets setup at SS (+0.031 ns, run 14).
+  not to fit one stage. It meets setup at SS (+0.046 ns, run 16).
 * A 32-bit first-pass sum would wrap at a slope of 2^23 - 1, an intercept of
   2^17 - 1 and an x of 65,535. The multiply-add is 48 bits wide and clamps
   yhat to 65,535 there.
@@ -117,7 +117,7 @@ C5    floor(bits / 1,024) in the base fullness drops up to      low       None i
       ``DRAIN`` units a frame the predicted fullness falls by
       up to one unit a frame against a level buffer
 C6    The 256x128 adds 702 um2 of macro, 2.2% of the free       low       The outline stays frozen (the specification's die area). The     floorplan step; floorplan check (placed
-      core, to a core frozen before the change, so the                    cells, spare cells and macros start at 55.9% of the frozen       utilization from 53% to 62%)
+      core, to a core frozen before the change, so the                    cells, spare cells and macros start at 55.8% of the frozen       utilization from 53% to 62%)
       floorplan starts above the planned 53%                              core, under its ceiling of 60%
 C7    The requirements give the IR power of one 256x128, and    low       Each 256x128 counts at 5 mW, scaled by the highest enable rate   ``make macro-rates``; sign-off ``ir``
       the block now has two                                               of its kind in the workload (the window's)
@@ -127,7 +127,7 @@ C7    The requirements give the IR power of one 256x128, and    low       Each 2
 =======
 
 The state of each covering test in the ``make signoff`` run at commit
-``a5d7c13`` (run 14, release 1.3) is given in the following table. The bench runs are
+``25a0eb8`` (run 16, release 1.4) is given in the following table. The bench runs are
 those of the sign-off bench check.
 
 ====  =========================================================================
@@ -145,11 +145,11 @@ R7    placed netlist proved equal to the RTL with ``test_scan_en`` at 0
 R8    bench ``resets`` passes at core periods of 0.8, 0.9, 1.0, 1.13, 1.3 and 1.37 ns
 R9    bench ``bist`` passes
 R10   bench ``workload`` passes
-R11   floorplan check, sign-off grid, lvs and drc pass; static IR drop 2.07%
-      (VDD) and 2.09% (VSS) against 2.4% over the workload's full-load
+R11   floorplan check, sign-off grid, lvs and drc pass; static IR drop 2.09%
+      (VDD) and 2.11% (VSS) against 2.4% over the workload's full-load
       window, with the specified SRAM power
-R12   placed slack +38.7 ps at SS (run 02); sign-off setup slack +31.4 ps
-      (run 14)
+R12   placed slack +38.7 ps at SS (run 02); sign-off setup slack +46.4 ps
+      (run 16)
 S1    bench ``bist`` passes
 S2    bench ``resets`` passes; closed gates are not visible at the ports, so a
       long idle stands in for them
@@ -164,9 +164,10 @@ C1    open, listed as a miss in the README and in ``signoff/pending``
 C2    bench ``bist`` passes; section 9 amended
 C3    bench ``bist`` and ``faults`` pass on the RTL and on both netlists;
       section 9 amended
-C4    open, not run
+C4    bench ``gaps`` passes on the RTL and on both netlists, and failed on the
+      RTL of release 1.3; back-end unit bench and model tests pass
 C5    open, not run
-C6    floorplan at 55.9% of the frozen core; floorplan check passes at 56.7%
+C6    floorplan at 55.8% of the frozen core; floorplan check passes at 56.6%
       placed
-C7    ``make macro-rates`` passes; static IR drop 2.07% (VDD) and 2.09% (VSS)
+C7    ``make macro-rates`` passes; static IR drop 2.09% (VDD) and 2.11% (VSS)
 ====  =========================================================================

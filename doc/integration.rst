@@ -10,8 +10,8 @@ Enkoping-LKA integration notes
 Enkoping-LKA is delivered as one flat hard block, ``lka_top``, in ASAP7. Its
 ports, packets and registers are specified in the Enkoping-LKA interface
 document, and its function and plan in the Enkoping-LKA specification. The
-figures below are those of the release run of release 1.3, run 14
-(``runs/14_release_1_3.rst``), unless another run is named.
+figures below are those of the release run of release 1.4, run 16
+(``runs/16_release_1_4.rst``), unless another run is named.
 
 1 Views
 =======
@@ -108,7 +108,7 @@ M9 straps of their own net under each 16 um bump pad. The M9 obstruction
 covers those ports, so the supplies are meant to join through the bumps and
 not through the chip's router.
 
-Power at SS (0.63 V, 100 C) in the sustained 32-stream workload is 43.6 mW,
+Power at SS (0.63 V, 100 C) in the sustained 32-stream workload is 44.0 mW,
 of which 28.7 mW is macro power, averaged over the full-load part of the
 workload run, from its first to its last block record at load (113.425 to
 12,385.925 ns of the run). The macro power is what the macros' Liberty
@@ -128,14 +128,14 @@ Macro                   Busiest instance        Rate (/cycle)   Spec (mW)  Added
 ======================  ======================  ==============  =========  ==========
 
 At that power the static drop inside the block, fed at the bump pads, is
-2.07% on VDD and 2.09% on VSS, worst at the above-mode macro in the west
+2.09% on VDD and 2.11% on VSS, worst at the above-mode macro in the west
 strip. The requirements allow 3% per rail at 1.25 times full-load power. At
-1.25 times the load the block's own drop scales to about 2.61%, which leaves
-about 0.39% of the supply for the chip's package, bumps and grid above the
+1.25 times the load the block's own drop scales to about 2.64%, which leaves
+about 0.36% of the supply for the chip's package, bumps and grid above the
 block.
 
-Cell power, macros aside, is 15.18 mW at SS at full load in the window of
-``make power-ratio``, 9.05% of it at idle and 34.39% at a quarter of full
+Cell power, macros aside, is 15.51 mW at SS at full load in the window of
+``make power-ratio``, 9.52% of it at idle and 34.35% at a quarter of full
 load. The spare cells add 6.8 uW of leakage. The units' root gates and the gates below them are described in the
 Enkoping-LKA specification, section 10.
 
@@ -150,8 +150,8 @@ chip's tree.
 ===========  ==============  ==============  ==========  ==========
 Clock        SS mean (ps)    FF mean (ps)    Skew, SS    Skew, FF
 ===========  ==============  ==============  ==========  ==========
-clk_core     369             191             49 ps       27 ps
-clk_fab      208             108             20 ps       13 ps
+clk_core     369             188             56 ps       33 ps
+clk_fab      202             105             26 ps       13 ps
 ===========  ==============  ==============  ==========  ==========
 
 Port budgets count from the mean clock arrival at the port registers, as
@@ -212,7 +212,7 @@ In shift mode, ``test_mode`` and ``test_scan_en`` are high and both clocks
 run at up to 100 MHz. ``test_scan_en`` must reach the block within the 3.0 ns
 shift budget of either clock's edge, as ``test_scan_in`` must. The eight chains run between ``test_scan_in[k]`` and
 ``test_scan_out[k]``: chain 0 on ``clk_fab`` with 575 flops, chains 1 to 7 on
-``clk_core`` with 2,020 or 2,021 flops. The 72 spare flops are on no
+``clk_core`` with 2,022 or 2,023 flops. The 72 spare flops are on no
 chain (section 8). Each scan flop passes its data on
 inverted, so a chain of an odd number of flops gives its pattern back
 inverted. ``test_scan_out[k]`` is low whenever ``test_scan_en`` is low. In

@@ -717,9 +717,9 @@ cell ``I`` of a kind in cluster ``NN``, ``spare_cNN_tielo_R`` and net
 
 The clusters take 109 um2, about 1% of the cell area, which the floorplan
 counts against the frozen core before placement. The cells at placement then
-fill 55.9% of the frozen core, against a ceiling of 60%. Against the cell
+fill 55.8% of the frozen core, against a ceiling of 60%. Against the cell
 ceiling of 102,000, the synthesized cells and the spare cells together come
-to about 61,300.
+to about 61,000.
 
 12.4 Revision cells
 -------------------

@@ -30,6 +30,7 @@ Run  Commit    Stage reached               WNS core   WNS fab   TNS       Hold W
 13   9be4246   release 1.2, clean clone    +0.025 w   w         0.000     +0.007 w    none       0          11,585
 14   a5d7c13   release 1.3, clean clone    +0.031 w   w         0.000     +0.006 w    none       0          11,594
 15   4457346   release bars, run 14 build  +0.031 w   w         0.000     +0.006 w    none       0          11,594
+16   25a0eb8   release 1.4, clean clone    +0.046 w   w         0.000     +0.008 w    none       0          11,572
 ===  ========  ==========================  =========  ========  ========  ==========  =========  =========  ===========
 
 An ``e`` marks synthesis's own estimate of the layout, and a ``w`` the
@@ -51,14 +52,16 @@ layers. Run 14 is release 1.3, a new layout from synthesis with each
 frame's block count in the window memory, now a 256x128 macro, the scan
 enable timed in shift, and power and IR drop over the workload's full-load
 window. Run 15 ran the release bars again on run 14's build, with the
-predictor's memories listed as a miss in ``signoff/pending``.
-``runs/signoff.csv`` holds the figures of run 14, written by
+predictor's memories listed as a miss in ``signoff/pending``. Run 16 is
+release 1.4, a new layout from synthesis with the predictor's stale slots
+retired at each frame end.
+``runs/signoff.csv`` holds the figures of run 16, written by
 ``signoff run --record`` in ``make signoff``.
 
 The layout pictures are ``lka_placed.png`` (run 02, ``make picture``, from
-the placed DEF by ``flow/picture.tcl``), ``lka_final.png`` (run 14,
+the placed DEF by ``flow/picture.tcl``), ``lka_final.png`` (run 16,
 ``make picture-final``, signal layers of the final GDS by
-``flow/picture_gds.py``) and ``lka_units.png`` (run 14, ``make
+``flow/picture_gds.py``) and ``lka_units.png`` (run 16, ``make
 picture-units``, the final placement coloured by unit with the spare
 clusters and revision cells marked, by ``scripts/picture_units.py``). They
 are reduced with ImageMagick (``convert -resize 600x -colors 64``, and

@@ -14,13 +14,74 @@ lanes and ten SRAM macros.
 
 ![Routed layout of lka_top](runs/lka_final.png)
 
-The picture is the routed layout of release 1.3, run 14
-(`runs/14_release_1_3.rst`), signal layers M3 to M7 of the final GDS
+The picture is the routed layout of release 1.4, run 16
+(`runs/16_release_1_4.rst`), signal layers M3 to M7 of the final GDS
 (`make picture-final`): the ten macros show as striped blocks by their pins
 and the straps over them, the south-east keep-out is empty, and the lanes'
 dense routing fills the west and middle of the core. The placement of the
 same layout, coloured by unit with the spare clusters and revision cells
 marked, is `runs/lka_units.png` (`make picture-units`).
+
+## Release 1.4
+
+Release 1.4 is commit `25a0eb8`. Run 16 signs it off: `make signoff` from a
+clean checkout of that commit ended `SIGNOFF PASS` with every own check
+passing and failing on its bad input, and `signoff run signoff/lka.toml
+--release` on the same build ended `SIGNOFF PASS` too, with the predictor's
+memories listed in `signoff/pending`. The layout is new from synthesis,
+with the floorplan, flow and constraints of release 1.3. No ECO or metal
+change was made, and the flow has no ECO stage or script that this release
+leaves behind. It mends one fault of the RTL:
+
+- Stale slots of aborted or skipped frame numbers. A window slot keeps no
+  frame number, and an aborted or skipped frame number writes no slot, so
+  its slot kept the pending frame 32 numbers older. A report for the
+  skipped number paired with that frame's x, type and block count (a frame
+  was then predicted at 4,999 bits instead of the default line's 47), and
+  every trajectory walk went on counting the old frame. A completed frame
+  end now clears the pending bit of each other slot whose frame is 32 or
+  more frames back and counts the frame in `RETIRED` (specification
+  section 7.2, commit `107b8e1`). The bench's new run `gaps`, the model's
+  tests and the back-end and control unit benches test it; each failed on
+  the old design. This was case C4 of the design review.
+
+The figures against release 1.3 are given in the following table, each from
+its release run.
+
+| Figure | Release 1.3 (run 14) | Release 1.4 (run 16) |
+|---|---|---|
+| Setup slack, worst (`func`, SS) | +0.031 ns | +0.046 ns |
+| Hold slack, worst (`func`, FF) | +0.006 ns | +0.008 ns |
+| Static IR drop, VDD and VSS, full-load window | 2.07%, 2.09% | 2.09%, 2.11% |
+| Power at SS, workload, full-load window | 43.6 mW | 44.0 mW |
+| Quarter-load cell power against full load | 34.39% | 34.35% |
+| Idle cell power against full load | 9.05% | 9.52% |
+| Full-load cell power | 15.18 mW | 15.51 mW |
+| SLVT share | 4.39% | 6.58% |
+| Flops behind clock gates | 97.55%, 11 root gates | 97.56%, 11 root gates |
+| Synthesized cells | 60,354 | 60,021 |
+| Standard cells, final | 72,735, 984 of them spare | 72,343, 984 of them spare |
+| Cell area, macros aside | 11,594 um2 | 11,572 um2 |
+| Throughput, full load | 16.00 cycles | 16.00 cycles |
+
+The mend itself adds about 250 cells to the predictor. The other changes
+come from synthesis, which took the unchanged lanes into a netlist with 2%
+fewer cells, and from the layout's repair of it, which moved 1,200 more of
+the lanes' cells and 225 more of the decision's to SLVT. Their leakage
+(0.499 to 0.659 mW at idle) raises idle cell power from 9.05% to 9.52% of
+full load, within the 15% limit (`make power-ratio`).
+
+What stays open or unchecked in release 1.4:
+
+- The predictor's memories and review case C5, as listed under release 1.3.
+- The top-level run `gaps` retires at most two frames at one frame end. A
+  frame end that retires 32 (31 stale and the overwritten one) runs only in
+  the back-end unit bench, and `RETIRED` meets its stop at 65,535 with
+  counts above one only in the control unit bench, whose stand-in back end
+  does not give the predictor's own pattern of counts.
+- DRC on this layout is judged by the draw of the sign-off runs alone (72
+  of the die's 357 windows), as in release 1.3.
+- The other open items of release 1.3 still stand.
 
 ## Release 1.3
 
@@ -291,18 +352,18 @@ The table gives each target of the specification against the figure of run
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput, full load | at most 16.0 core cycles a block | 16.00 | sign-off `bench`, run `workload` |
-| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.031 ns setup, +0.006 ns hold | sign-off `slack` |
-| SLVT share of cells | at most 25% | 4.39% | `make slvt` |
-| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 2.07% VDD, 2.09% VSS | sign-off `ir` |
-| Cell power at idle against full load | at most 15% | 9.05% | `make power-ratio` |
-| Cell power at quarter load against full load | at most 40% | 34.39% | `make power-ratio` |
-| Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.55%, one each | `make clock-gating` |
+| Setup and hold in `func`, `mbist` and `shift`, SS, TT and FF, 5% OCV | met | +0.046 ns setup, +0.008 ns hold | sign-off `slack` |
+| SLVT share of cells | at most 25% | 6.58% | `make slvt` |
+| Static IR drop per rail at full-load power, specified SRAM power | at most 2.4% | 2.09% VDD, 2.11% VSS | sign-off `ir` |
+| Cell power at idle against full load | at most 15% | 9.52% | `make power-ratio` |
+| Cell power at quarter load against full load | at most 40% | 34.35% | `make power-ratio` |
+| Flops behind clock gates, one root gate per unit | at least 95%, one each | 97.56%, one each | `make clock-gating` |
 | No SRAM enabled in any cycle of the idle run | none | none in 6,000 cycles | `make idle-sram` |
 | SRAM power for IR covers the measured enable rates | every kind | every kind | `make macro-rates` |
 | SRAM macros placed | 10 | 10 | `make check-floorplan`, sign-off `macros` |
 | Predictor window and trajectory memories | two 256x64 | one 256x64 and one 256x128, **missed**, because each slot keeps its frame's block count | none; `predictor_memories` in `signoff/pending` |
 | BIST passes on every macro, final netlist | pass | pass, runs `bist` and `faults` | sign-off `gatesim` |
-| Synthesized cells | at most 102,000 | 60,354 | sign-off `size` |
+| Synthesized cells | at most 102,000 | 60,021 | sign-off `size` |
 | Die area of the frozen outline | at most 33,786 um2 | 33,785.5 um2 | sign-off `goals` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `mutants` |
 | Lines and branches covered | at least 90% | 99.57% and 99.03% | sign-off `coverage` |
@@ -310,11 +371,11 @@ The table gives each target of the specification against the figure of run
 | Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
 | Abstract keeps the keep-out free, supplies on M9 | pass | pass | `make check-abstract` |
 | DRC, LVS, routing, grid | clean | clean | sign-off `drc`, `lvs`, `routing`, `grid` |
-| Spare cells, share of placed standard cells | about 1.5%, at least 1% | 1.52% at placement, 1.35% of the final cells | `make spare-cells` |
-| Distance from a logic cell to a spare cluster | at most 30 um | 24.47 um | `make spare-cells` |
+| Spare cells, share of placed standard cells | about 1.5%, at least 1% | 1.52% at placement, 1.36% of the final cells | `make spare-cells` |
+| Distance from a logic cell to a spare cluster | at most 30 um | 24.98 um | `make spare-cells` |
 | Revision in `ID`, from the revision cells | 0x01 | 0x01 | `make spare-cells`, sign-off `gatesim` |
 
-Power at SS in the full-load window of the workload is 43.6 mW, of which
+Power at SS in the full-load window of the workload is 44.0 mW, of which
 28.7 mW is macro power with the specified SRAM power added
 (`doc/integration.rst`, section 3).
 
@@ -322,32 +383,32 @@ Power at SS in the full-load window of the workload is 43.6 mW, of which
 
 Closed: the specification and interface documents, the plan review table (R1
 to R12, S1 to S9) and the review of the per-slot block count (C1 to C7, of
-which C1, C4 and C5 stay open), the reference model, the full RTL at four
-lanes with all ten macros behind wrappers, the self-checking testbench with
-its twelve runs (the twelfth runs the tests `resize` and `fitter` in turn)
-and its random power-up runs, constraints for the `func`, `mbist` and
+which C1 and C5 stay open), the reference model, the full RTL at four lanes
+with all ten macros behind wrappers, the self-checking testbench with its
+twelve runs (the twelfth runs the tests `resize`, `fitter` and `gaps` in
+turn) and its random power-up runs, constraints for the `func`, `mbist` and
 `shift` modes with the scan enable timed in shift, the layout flow from
 synthesis to GDS with scan insertion and eight chains, the hand-off views,
 timing in every mode and corner, static IR drop at the specified SRAM power,
 DRC, LVS, the floorplan check, the project's own target checks, CI through
 placement with equivalence and early sign-off, the spare clusters and
 revision cells, static IR drop and power over the workload's full-load
-window, releases 1.0, 1.0.1, 1.1, 1.2 and 1.3. The RTL of release 1.3 is
-commit `21e395a`. The floorplan holds the frozen die of 209.250 x 161.460 um
-and core of 207.090 x 159.300 um (since commit `072218a`; before it the die
-followed the cell area). The figures of this README come from run 14 (commit
-`a5d7c13`) unless a release names its own run; the DRC cover of forty draws
-comes from run 12 (seeds and scripts of commit `e2e6986`), on the layout of
-release 1.1.
+window, releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4. The RTL of release 1.4
+is commit `107b8e1`. The floorplan holds the frozen die of 209.250 x 161.460
+um and core of 207.090 x 159.300 um (since commit `072218a`; before it the
+die followed the cell area). The figures of this README come from run 16
+(commit `25a0eb8`) unless a release names its own run; the DRC cover of
+forty draws comes from run 12 (seeds and scripts of commit `e2e6986`), on
+the layout of release 1.1.
 
-Open: the predictor's memories miss the requirements, and the review cases
-C4 and C5 have no mend or test; both are described among the open items of
-release 1.3 above, and the miss stands in `signoff/pending` as
-`predictor_memories`. No sign-off check judges the memories' kinds, so the
-miss does not change a verdict: with the row listed, the release bars on run
-14's build still end `SIGNOFF PASS` (run 15, commit `4457346`,
-`runs/15_predictor_memories.rst`). The other items listed as open or
-unchecked under each release stand.
+Open: the predictor's memories miss the requirements, and review case C5
+has no mend or test; both are described among the open items of release 1.3
+above, and the miss stands in `signoff/pending` as `predictor_memories`. No
+sign-off check judges the memories' kinds, so the miss does not change a
+verdict: with the row listed, the release bars end `SIGNOFF PASS` on the
+build of release 1.4 (run 16), as they did on run 14's build (run 15,
+commit `4457346`). The items listed as open or unchecked under release 1.4
+stand, and with them those of the earlier releases that it names.
 
 Weak points besides those listed under the release, none of which fails a
 check:
