@@ -1271,9 +1271,15 @@ module control_tb;
         add_read(8'h27);
         add_read(8'h3F);
         add_read(8'h21);
+        // Each unlisted read follows a read of ID, whose value has no zero
+        // byte, so a value left over from the read before shows.
+        add_read(8'h00);
         add_read(8'h08);
+        add_read(8'h00);
         add_read(8'h14);
+        add_read(8'h00);
         add_read(8'h40);
+        add_read(8'h00);
         add_read(8'hFF);
         add_report(30, 4, 100, 1001);
         add_window_read(4, 4);
