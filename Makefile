@@ -56,6 +56,9 @@ ci: synth floorplan place equivalence early check-floorplan check-floorplan-fail
 
 UNIT_BENCHES = compute backend fitter_arith crossing control bist lane
 
+# Benches at the ports of lka_top, on the RTL of the design description
+PORT_BENCHES = registers
+
 # The lane bench runs once more for each seed, with the lanes' registers
 # starting from random values as at power-up. A four-state run starts them
 # unknown, which matches no case item and so hides a check that fires on
@@ -66,6 +69,14 @@ unit:
 	@mkdir -p $(BUILD)/unit
 	@for bench in $(UNIT_BENCHES); do \
 	    if $(SIMULATE) -f tests/unit/$$bench.f --top $${bench}_tb > $(BUILD)/unit/$$bench.log 2>&1 \
+	            && grep -q '^UNIT PASS' $(BUILD)/unit/$$bench.log; then \
+	        echo "$$bench: pass"; \
+	    else \
+	        echo "$$bench: FAIL, see $(BUILD)/unit/$$bench.log"; exit 1; \
+	    fi; \
+	done
+	@for bench in $(PORT_BENCHES); do \
+	    if $(SIMULATE) $(RTL_FILES) -f tests/ports/$$bench.f --top $${bench}_tb > $(BUILD)/unit/$$bench.log 2>&1 \
 	            && grep -q '^UNIT PASS' $(BUILD)/unit/$$bench.log; then \
 	        echo "$$bench: pass"; \
 	    else \

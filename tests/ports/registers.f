@@ -1,0 +1,17 @@
+// ----------------------------------------------------------------------------
+// registers.f
+// Models and bench of the register reads at the ports of lka_top; the RTL
+// comes from the design description
+// ----------------------------------------------------------------------------
+
+--timescale 1ns/1ps
+sim/lka_memory_fault.sv
+sim/fakeram_256x64.sv
+sim/fakeram_256x128.sv
+sim/fakeram7_64x28.sv
+sim/fakeregfile_128x64.sv
+sim/ICGx1_ASAP7_75t_R.sv
+sim/TIEHIx1_ASAP7_75t_R.sv
+sim/TIELOx1_ASAP7_75t_R.sv
+sim/AND2x2_ASAP7_75t_R.sv
+tests/ports/registers_tb.sv
