@@ -41,7 +41,7 @@ define when_changed
 	fi
 endef
 
-.PHONY: all ci unit synth floorplan place cts route finish views signoff drc-draws drc-scan drc-pick \
+.PHONY: all ci unit fault-runs fault-runs-fails synth floorplan place cts route finish views signoff drc-draws drc-scan drc-pick \
         equivalence early check-floorplan \
         check-floorplan-fails report-place picture picture-final power-sources clean \
         do-synth do-floorplan do-place do-cts do-route do-finish do-equivalence
@@ -562,6 +562,15 @@ enable-asserts:
 enable-asserts-fails:
 	$(call expect_fail,enable_asserts_bad,scripts/enable_asserts.sh $(CHECKS)/enables_bad tests/cases/enables_bad \
 	    $(FAILED_ASSERTS) $(SIMULATE))
+
+# One-line faults of the RTL, each of which must fail the bench runs that its
+# patch names while those runs pass on the RTL as it is. The bad case names a
+# run that the fault does not reach, so the check must fail.
+fault-runs:
+	$(call run_check,fault_runs,scripts/fault_runs.sh $(CHECKS)/faults tests/faults $(SIMULATE))
+
+fault-runs-fails:
+	$(call expect_fail,fault_runs_bad,scripts/fault_runs.sh $(CHECKS)/faults_bad tests/cases/faults_bad $(SIMULATE))
 
 # Spare clusters and revision cells of the final layout: kinds and share,
 # ties and open outputs, reach from every logic cell, and the revision byte
