@@ -22,6 +22,36 @@ dense routing fills the west and middle of the core. The placement of the
 same layout, coloured by unit with the spare clusters and revision cells
 marked, is `runs/lka_units.png` (`make picture-units`).
 
+## Tests after release 1.4
+
+The commits after release 1.4 add tests and change no file that the layout
+or the sign-off command reads (RTL, bench, model, constraints, flow,
+sign-off configuration), so the layout and the figures of release 1.4 (run
+16) stand for them. No sign-off run was made after run 16.
+
+- Reads of unlisted addresses. Interface section 4 gives zero for a read
+  of an unlisted address. The bench `tests/ports/registers_tb.sv`, which
+  `make unit` runs on the RTL of the design description, drives `lka_top`
+  with configuration packets and checks each read record at `m_axis`, in
+  four states, against the register table's reset values and the values it
+  writes, without the model. Of its 23 unlisted reads, the first is the
+  first read after reset, 20 follow a read of a listed register whose
+  value is not zero, and two follow unlisted reads. The control unit bench
+  reads `ID` before each of its four unlisted addresses.
+- Fault runs. `make fault-runs` applies each one-line fault of the RTL in
+  `tests/faults/` to a copy and requires every bench run that the fault's
+  header names to fail on it and to pass on the RTL as it is.
+  `tests/faults/` holds the unlisted read that keeps the value of the read
+  before: the ports bench fails on it with 23 errors and the control unit
+  bench with 4. `make fault-runs-fails` sees the check fail on a bad case
+  that names a run the fault does not reach. CI runs both.
+- The top-level bench's run `errors` reads its unlisted addresses after a
+  read that returns zero, so it does not tell zero from the value of the
+  read before, and passes with that fault. The bench is a file of the
+  sign-off's lock (`signoff lock`) and is not changed; the ports bench and
+  the control unit bench show the fault, and the sign-off command runs
+  neither.
+
 ## Release 1.4
 
 Release 1.4 is commit `25a0eb8`. Run 16 signs it off: `make signoff` from a
@@ -393,11 +423,14 @@ timing in every mode and corner, static IR drop at the specified SRAM power,
 DRC, LVS, the floorplan check, the project's own target checks, CI through
 placement with equivalence and early sign-off, the spare clusters and
 revision cells, static IR drop and power over the workload's full-load
-window, releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4. The RTL of release 1.4
-is commit `107b8e1`. The floorplan holds the frozen die of 209.250 x 161.460
+window, releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4, and the bench of
+register reads at the ports with the fault runs that follow release 1.4.
+The RTL of release 1.4 is commit `107b8e1`. The floorplan holds the frozen die of 209.250 x 161.460
 um and core of 207.090 x 159.300 um (since commit `072218a`; before it the
 die followed the cell area). The figures of this README come from run 16
-(commit `25a0eb8`) unless a release names its own run; the DRC cover of
+(commit `25a0eb8`) unless a release names its own run, and the test
+counts of the section after release 1.4 from `make unit` and `make
+fault-runs` on commit `bf9fba5`; the DRC cover of
 forty draws comes from run 12 (seeds and scripts of commit `e2e6986`), on
 the layout of release 1.1.
 
@@ -413,6 +446,10 @@ stand, and with them those of the earlier releases that it names.
 Weak points besides those listed under the release, none of which fails a
 check:
 
+- The top-level bench's run `errors` passes with an unlisted read that
+  keeps the value of the read before (see the section after release 1.4);
+  the ports bench and the control unit bench, which sign-off does not run,
+  show that fault.
 - `lka_lane.sv` and `lka_fitter.sv` repeat similar blocks that could be
   shared, which would need a new verification pass after the freeze.
 - Five small hand-written `.def` and `.spef` files in `tests/cases` are the
@@ -441,7 +478,8 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make unit` | unit benches of every unit and the model's own tests, and the lane bench again from random register values for eight seeds |
+| `make unit` | unit benches of every unit, the bench of register reads at the ports of `lka_top`, the model's own tests, and the lane bench again from random register values for eight seeds |
+| `make fault-runs fault-runs-fails` | each one-line RTL fault in `tests/faults/` failing the bench runs that it names, which pass on the RTL as it is, and the check failing on a bad case in `tests/cases/` |
 | `signoff run signoff/lka.toml --only lock,design,bench,mutants,coverage` | the bench on the RTL, the mutant score and coverage |
 | `make synth` | synthesis, with cells counted by unit |
 | `make place` | floorplan, power grid, scan, placement and placed views |
@@ -489,7 +527,7 @@ A stage is redone only when the content of its inputs changes.
 | `sim/` | simulation models of the macros and of the four kit cells in the RTL |
 | `model/` | reference model |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | unit benches, model tests, the reset, idle, scan, activity and SRAM access benches, mutant patches, and the bad cases of the checks |
+| `tests/` | unit benches, the bench at the ports, model tests, the reset, idle, scan, activity and SRAM access benches, mutant and fault patches, and the bad cases of the checks |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout settings and hooks |
 | `scripts/` | floorplan check and the checks of the targets that sign-off does not measure |
