@@ -21,31 +21,38 @@
 # compile error, a crash) is neither a pass nor a catch.
 set -u
 work=$1
-folder=$2
+folder=$(cd "$2" && pwd) || { echo "FAIL no folder $2"; exit 1; }
 shift 2
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-rtl="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv"
+# The RTL as the design description lists it; the top-level bench adds the
+# models of the kit cells that the RTL instantiates beyond its own list
+design_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+top_rtl="$design_rtl sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv"
+
+# runs_of PATCH...: the run lines of the patches' headers, without "run:"
+runs_of() {
+    awk 'FNR == 1 { head = 1 } /^---/ { head = 0 } head && sub(/^run: */, "")' "$@"
+}
 
 # run_bench DIR LOG SPEC: runs the bench that SPEC names in DIR
 run_bench() {
     local dir=$1 log=$2
-    local kind bench args
-    read -r kind bench args <<< "$3"
+    local kind rest bench
+    read -r kind rest <<< "$3"
+    bench=${rest%% *}
     case $kind in
         top)
             # shellcheck disable=SC2086
-            (cd "$dir" && "${simulate[@]}" --timescale 1ns/1ps $rtl -f tb/bench.f --top lka_tb \
-                $bench $args) > "$log" 2>&1 ;;
+            (cd "$dir" && "${simulate[@]}" --timescale 1ns/1ps $top_rtl -f tb/bench.f --top lka_tb $rest) \
+                > "$log" 2>&1 ;;
         ports)
             # shellcheck disable=SC2086
-            (cd "$dir" && "${simulate[@]}" $rtl -f "tests/ports/$bench.f" --top "${bench}_tb" $args) \
+            (cd "$dir" && "${simulate[@]}" $design_rtl -f "tests/ports/$bench.f" --top "${bench}_tb") \
                 > "$log" 2>&1 ;;
         unit)
-            # shellcheck disable=SC2086
-            (cd "$dir" && "${simulate[@]}" -f "tests/unit/$bench.f" --top "${bench}_tb" $args) \
-                > "$log" 2>&1 ;;
+            (cd "$dir" && "${simulate[@]}" -f "tests/unit/$bench.f" --top "${bench}_tb") > "$log" 2>&1 ;;
         *)
             echo "unknown kind of run: $3" > "$log" ;;
     esac
@@ -78,7 +85,7 @@ fi
 mkdir -p "$work/as_is"
 cp -r rtl sim model tb tests design.json "$work/as_is/"
 # shellcheck disable=SC2086
-mapfile -t all_runs < <(awk 'FNR == 1 { head = 1 } /^---/ { head = 0 } head && sub(/^run: */, "")' $patches | sort -u)
+mapfile -t all_runs < <(runs_of $patches | sort -u)
 if [ ${#all_runs[@]} -eq 0 ]; then
     echo "FAIL no patch in $folder names a run"
     exit 1
@@ -102,12 +109,12 @@ for patch in $patches; do
     copy=$work/$name
     mkdir -p "$copy"
     cp -r rtl sim model tb tests design.json "$copy/"
-    if ! (cd "$copy" && patch -s -p1 < "$root/$patch"); then
+    if ! (cd "$copy" && patch -s -p1 < "$patch"); then
         echo "FAIL $name: the patch does not apply"
         status=1
         continue
     fi
-    mapfile -t runs < <(sed -n '/^---/q; s/^run: *//p' "$patch")
+    mapfile -t runs < <(runs_of "$patch")
     if [ ${#runs[@]} -eq 0 ]; then
         echo "FAIL $name: the patch names no run"
         status=1
