@@ -377,7 +377,7 @@ What stays open or unchecked in release 1.0:
 ## Targets and results
 
 The table gives each target of the specification against the figure of run
-14, from a clean checkout of commit `a5d7c13` (release 1.3).
+16, from a clean checkout of commit `25a0eb8` (release 1.4).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -396,7 +396,7 @@ The table gives each target of the specification against the figure of run
 | Synthesized cells | at most 102,000 | 60,021 | sign-off `size` |
 | Die area of the frozen outline | at most 33,786 um2 | 33,785.5 um2 | sign-off `goals` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `mutants` |
-| Lines and branches covered | at least 90% | 99.57% and 99.03% | sign-off `coverage` |
+| Lines and branches covered | at least 90% | 99.58% and 99.03% | sign-off `coverage` |
 | No unknown control output after reset | none | none in 159 samples | `make reset-sim` |
 | Scan shift through every chain | pass | 8 chains pass | `make scan-shift` |
 | Abstract keeps the keep-out free, supplies on M9 | pass | pass | `make check-abstract` |
