@@ -524,7 +524,7 @@ A stage is redone only when the content of its inputs changes.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | RTL, one module a file |
-| `sim/` | simulation models of the macros and of the four kit cells in the RTL |
+| `sim/` | simulation models of the macros and of the four kit cells in the RTL, and their file list for the benches at the ports of `lka_top` |
 | `model/` | reference model |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | unit benches, the bench at the ports, model tests, the reset, idle, scan, activity and SRAM access benches, mutant and fault patches, and the bad cases of the checks |
